@@ -1,0 +1,543 @@
+Kilauea-RDM specification
+=========================
+
+Design
+------
+
+The block ``rdm`` is the uplink de-rate matcher and HARQ combiner of a
+multimode LTE/NR base-station baseband. It takes demapped LLRs from the
+demapper on the west edge, rebuilds each code block's circular buffer in the
+soft banks, combines repetitions there by saturating addition, adds the HARQ
+prior as the block leaves, and sends every code block east in decoder order
+at its full mother-code length. A 256-bit fronthaul sample bus passes
+straight through from west to east in exactly two cycles. Software sets up
+each slot through a 32-bit AHB-Lite slave on the 400 MHz fabric clock.
+
+The block runs on two clocks. The core clock ``clk`` (943 ps) runs every
+unit but the AHB slave and the fabric half of the crossing, which run on
+``hclk`` (2.5 ns). The two clocks are asynchronous.
+
+The block is closed flat on ASAP7 with signal routing on M2 to M7. Nothing is
+drawn on M8, M9, V7 or V8.
+
+Sizes
+~~~~~
+
+============================  ==========================================
+Item                          Value
+============================  ==========================================
+LLR width                     8 bits, two's complement, positive means 0
+Soft banks                    ``SOFT_BANKS`` (11 or 12), fakeram_256x128
+Soft bank word                16 LLRs, lane ``l`` in bits ``8l+7:8l``
+Descriptor tables             2 (one per slot parity), fakeram7_128x64
+Layouts per parity            8
+Logical banks per layout      8 (up to 7 interleaved and one tail)
+Descriptors per parity        128
+Blocks in flight              8
+LDPC lifting size Zc          2 to 384, both base graphs
+Turbo block size K            40 to 6,144 (the LTE sizes)
+Modulation order Qm           1, 2, 4, 6, 8 (LDPC), none for turbo
+Rate-matched length E         1 to 131,071 LLRs, a multiple of Qm
+============================  ==========================================
+
+A full LDPC buffer (BG1, Zc 384, Ncb 25,344) takes 1,584 words. A full turbo
+buffer (K 6,144) takes 1,216 words (see `Turbo buffer`_). Together they need
+2,800 of the 3,072 words of twelve banks, or 2,800 of 2,816 words of eleven.
+
+Data flow
+---------
+
+A code block moves through these steps.
+
+1. The demapper offers the block's first beat, marked by ``dmp_first``, with
+   its tag (slot parity in bit 7, descriptor index in bits 6:0). The input
+   stage reads the descriptor and its layout, and waits until the block's
+   parity is open and the block's bank rows are free of every block in
+   flight. The block is then *accepted*.
+2. The input stage takes the block's ``ceil(E/8)`` beats, undoes the NR bit
+   interleaver, walks the circular buffer from ``k0``, skips null and filler
+   positions, and sends word-aligned requests of up to 16 lanes to the
+   combiner.
+3. The combiner adds each request's LLRs onto the bank word by saturating
+   read-modify-write. A word that no LLR reaches stays zero.
+4. After the block's last write-back, the block joins its formatter's queue
+   (LDPC or turbo).
+5. The formatter reads every word of the block once, clears it, and sends
+   the block in decoder order. The HARQ prior, if the descriptor asks for
+   one, is added lane by lane as the beat leaves. If the descriptor asks for
+   a save, each beat also goes out on the save stream.
+6. When the block's last beat has been taken by the decoder and by the save
+   stream, the block *leaves*: its rows are free and its parity counts it.
+
+Numbering and rate matching
+---------------------------
+
+The block follows TS 38.212 section 5.4.2 (LDPC) and TS 36.212 section
+5.1.4.1 (turbo) in reverse. This section fixes the receiver's terms.
+
+Arrival order and bit interleaving
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+LLR ``n`` of a block (``n`` = 0 to E-1) is lane ``n mod 8`` of beat
+``n div 8``. In the last beat, lanes at and above ``E - 8*(beats-1)`` are
+ignored.
+
+For LDPC, the NR bit interleaver wrote E bits into Qm rows of
+``L = E / Qm`` bits and read them out column by column. LLR ``n`` therefore
+belongs to symbol ``s = n div Qm`` and row ``i = n mod Qm``, and its
+rate-matched index is ``e = i*L + s``. For turbo there is no bit
+interleaver: the layout's Qm is ignored and taken as 1, so ``e = n``.
+
+Circular buffer positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rate-matched index ``e`` lands on circular-buffer position ``pos(e)``: the
+``e``-th position, counted from 0, of the walk that starts at ``k0``, steps
+by one, wraps at the buffer length, and skips null positions.
+
+For LDPC the buffer length is Ncb and the null positions are the filler
+range ``filler_start`` to ``filler_start + filler_count - 1`` (that is,
+``K' - 2Zc`` to ``K - 2Zc - 1``). The start is
+``k0 = floor(c * Ncb / (Nz * Zc)) * Zc`` with ``Nz`` = 66 for BG1 and 50 for
+BG2, and ``c`` taken from this table.
+
+====  =====  =====
+rv    BG1    BG2
+====  =====  =====
+0     0      0
+1     17     13
+2     33     25
+3     56     43
+====  =====  =====
+
+For turbo, with ``D = K + 4``, ``R = ceil(D/32)``, ``ND = 32R - D`` and
+``Kpi = 32R``, the buffer length is ``Kw = 3 Kpi`` (uplink, Ncb = Kw), and
+``k0 = R * (24 rv + 2)``. Position ``k`` is null when it carries a dummy or
+filler bit. Let ``P`` be the column permutation of TS 36.212 table
+5.1.4-1.
+
+- For ``k < Kpi``: column ``j = k div R``, row ``r = k mod R``, stream
+  ``v0``. Null if ``P(j) + 32r < ND + F``.
+- For ``k >= Kpi``: ``t = k - Kpi``, column ``j = t div 2R``, offset
+  ``o = t mod 2R``, row ``r = o div 2``. Even ``o`` is stream ``v1``, null if
+  ``P(j) + 32r < ND + F``. Odd ``o`` is stream ``v2``, null if
+  ``(P(j) + 32r + 1) mod Kpi < ND``.
+
+Storage words
+~~~~~~~~~~~~~
+
+A block's buffer is a run of *storage words*, 16 LLRs each.
+
+- LDPC: position ``p`` is lane ``p mod 16`` of word ``p div 16``. The block
+  uses ``words = ceil(Ncb/16)``.
+- Turbo: every sub-block column starts on a word boundary. With
+  ``Rw = ceil(R/16)`` and ``Pw = ceil(R/8)``, position ``k < Kpi`` is lane
+  ``r mod 16`` of word ``j*Rw + r div 16``, and position ``k >= Kpi`` is lane
+  ``o mod 16`` of word ``32 Rw + j*Pw + o div 16``. The block uses
+  ``words = 32 (Rw + Pw)``. For K 6,144 this is 32 x 13 + 32 x 25 = 1,216.
+
+Lanes of a word that hold no position (past Ncb, past a column's end) are
+never written and stay zero.
+
+Word to bank mapping
+~~~~~~~~~~~~~~~~~~~~
+
+A layout names ``banks`` interleaved logical banks (1 to 7) and ``rows``
+rows in each of them (1 to 256). Storage word ``w`` lies in logical bank
+``b`` at logical row ``q``:
+
+- if ``w < banks * rows``: ``b = w mod banks``, ``q = w div banks``;
+- otherwise (the tail): ``b = banks``, ``q = w - banks * rows``.
+
+The partition entry ``b`` of the block's layout and parity gives a physical
+bank and a row base. The word is stored at physical row
+``(row_base + start_row + q) mod 256``, where ``start_row`` comes from the
+block's descriptor. Software must keep every used row inside the bank (no
+wrap) and map the logical banks of one layout to different physical banks.
+
+The mapping serves both bank counts. At twelve banks a full LDPC layout uses
+``banks`` 7, ``rows`` 227 and no tail, and a full turbo layout ``banks`` 5,
+``rows`` 244. At eleven banks LDPC uses ``banks`` 6, ``rows`` 256 and a tail
+of 48 rows, and turbo ``banks`` 4, ``rows`` 256 and a tail of 192 rows. Both
+tails share one physical bank, with row bases 0 and 48. A tail word needs two
+accesses (read and write, or read and clear) on one single-port bank, so the
+tail runs at half the word rate. With 48 rows for LDPC this costs at most 48
+cycles at the output and nothing at the input, whose rate is half a word a
+cycle.
+
+Request order and combining
+---------------------------
+
+The order in which LLRs reach a position decides the result, since
+saturating addition is not associative. The order is fixed in terms of the
+data, as the sequence of requests that the input stage emits.
+
+Transpose groups
+~~~~~~~~~~~~~~~~
+
+Group ``g`` holds symbols ``16g`` to ``min(16g+15, L-1)``, so a block has
+``G = ceil(L/16)`` groups. Row ``i``'s *segment* of group ``g`` is the LLRs
+``e = i*L + 16g`` onward, one per symbol of the group, in ``e`` order. After
+the last LLR of group ``g`` has arrived, the input stage emits the requests
+of row 0's segment, then row 1's, up to row Qm-1. Groups follow in order.
+
+Requests of one segment
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A *run* is a maximal sequence of consecutive LLRs of the segment, in ``e``
+order, whose positions lie in one storage word. Each row keeps one *carry*,
+a run held back from an earlier segment, empty at the block's start. For a
+segment with runs ``r1`` to ``rm``:
+
+1. If the carry is not empty and lies in ``r1``'s word, it is merged into
+   ``r1``. Otherwise a non-empty carry is emitted as a request of its own.
+2. Runs ``r1`` to ``r(m-1)`` are emitted in order.
+3. In the row's last segment (group ``G-1``), ``rm`` is emitted and the
+   carry is left empty. Otherwise ``rm`` is emitted if it holds lane 15, and
+   becomes the carry if not.
+
+Each request holds one word, a lane mask, and the LLRs of the masked lanes.
+In the steady state every segment yields one full-word request, so a row's
+run of 16 LLRs costs one read and one write.
+
+Combining
+~~~~~~~~~
+
+Requests are combined strictly in emission order. For each masked lane the
+combiner computes ``sat(old + llr)``, where ``sat`` clamps to -128 and +127.
+Every word starts at zero, so the first request to reach a word writes its
+own LLRs. No stall, forwarding or bank conflict reorders requests.
+
+As an example, take BG2, Zc 16, no filler, Ncb 800, Qm 4, E 3,220 and rv 0,
+so each row holds 805 LLRs and positions 14 and 814 coincide after the wrap.
+Position 14 is reached by row 0 at symbol 14 (group 0), row 1 at symbol 9
+(group 0) and row 2 at symbol 4 (group 0). Within group 0, row 0's request
+comes first, then row 1's, then row 2's. With LLRs +100, +100 and -100 the
+word holds ``sat(sat(100+100) - 100) = 27``.
+
+Output
+------
+
+Each formatter reads each of the block's words once and clears it, and sends
+the block at its full mother-code length.
+
+LDPC order
+~~~~~~~~~~
+
+The codeword has ``Ncol`` circulants of Zc LLRs (68 for BG1, 52 for BG2).
+Circulant ``c`` leaves as ``ceil(Zc/16)`` beats. Beat ``s`` of circulant
+``c`` carries in lane ``l`` the value of codeword bit
+``x = 16s + l`` of that circulant, for ``x < Zc``, and zero in the lanes
+above Zc. Each circulant therefore starts on lane 0 of a new beat, which
+needs a lane rotation of ``((c-2)*Zc) mod 16`` on the words read.
+
+The value of codeword bit ``x`` of circulant ``c``:
+
+- circulants 0 and 1 are punctured: 0;
+- otherwise, with ``p = (c-2)*Zc + x``: +127 if ``p`` is a filler position,
+  0 if ``p >= Ncb``, else the buffer value at ``p``.
+
+A block has ``Ncol * ceil(Zc/16)`` beats (1,632 for BG1 at Zc 384).
+
+Turbo order
+~~~~~~~~~~~
+
+The block leaves as ``D/4`` beats of four triplets, for ``k`` = 0 to D-1 in
+order (D is a multiple of 4 for every LTE size). Triplet ``t`` of a beat
+occupies bits ``24t+23:24t``: systematic in 7:0, parity 1 in 15:8 and parity
+2 in 23:16. With ``m = k + ND``:
+
+- systematic ``d0(k)``: stream ``v0`` at column ``P^-1(m mod 32)``, row
+  ``m div 32``;
+- parity 1 ``d1(k)``: stream ``v1`` at the same column and row;
+- parity 2 ``d2(k)``: stream ``v2`` at column ``P^-1((m-1) mod 32)``, row
+  ``(m-1) div 32``.
+
+For ``k < F``, ``d0`` and ``d1`` are +127 (filler bits are known zeros).
+
+Turbo buffer
+~~~~~~~~~~~~
+
+The turbo formatter reads a band of 16 rows at a time: 32 systematic words
+and 64 parity words, which it reorders through a band buffer of
+16 x 32 x 3 LLRs (12,288 bits of flip-flops). Parity 2 of a band's first
+column needs the last parity-2 value of the band before, which is kept.
+
+HARQ prior and save
+~~~~~~~~~~~~~~~~~~~
+
+A block whose descriptor sets ``prior`` takes one beat of the load stream for
+each output beat, in lockstep, with the same lane layout as the output (for
+turbo, bits 95:0). Each output lane is ``sat(prior + value)``. Lanes that
+carry no codeword bit stay zero. A block without a prior never waits for the
+load stream.
+
+A block whose descriptor sets ``save`` sends each output beat, as it leaves,
+on the save stream too (turbo beats zero-extended to 128 bits). An output
+beat completes when both the decoder and the save stream have taken it, in
+any order.
+
+Both HARQ streams carry whole blocks in the order in which the blocks were
+accepted, across both codes. A block may start to leave only when it is the
+oldest block still to use each HARQ stream that it uses. The HARQ source must
+therefore send priors in acceptance order. The first load beat of a block
+carries ``harq_ld_first`` and the block's tag. A tag that differs, or a
+``harq_ld_last`` on another beat than the block's last, sets the
+``prior_error`` interrupt. The beats are still used, so the streams never
+stall on a wrong tag.
+
+Buffer rules
+------------
+
+These rules make the output independent of the bank partition.
+
+Zero on free
+  After the core reset the block writes zero to every word of every soft
+  bank (256 cycles, all banks together) before ``dmp_ready`` can rise. Each
+  formatter clears every word after its read. The combiner therefore always
+  adds.
+
+Occupancy scoreboard
+  The scoreboard holds each block from acceptance until it leaves, with the
+  physical rows that it uses in each bank (``rows`` rows in each interleaved
+  logical bank, ``words - banks*rows`` in the tail). A block is accepted only
+  when none of its rows is held by a block in flight and one of the eight
+  entries is free. A partition that moves onto a draining block therefore
+  waits instead of overwriting it.
+
+Armed bits and block counts
+  Software writes a parity's layouts, partitions and descriptors while the
+  parity is not armed, then writes the parity's ARM register with the number
+  of blocks in the slot, which arms it. An armed parity is *open* until that
+  many of its blocks have been accepted, and then *closed*: a further first
+  beat of that parity waits. The armed bit clears when that many blocks have
+  left, and the ``parity_done`` interrupt rises. A first beat of a parity
+  that is not armed waits at the input.
+
+Writes to an armed parity
+  A write to the layout, partition or descriptor registers of an armed
+  parity, or to its ARM register, gets an ERROR response and changes
+  nothing.
+
+Descriptor commit
+  A descriptor is 64 bits. Its low half is staged. The write of its high
+  half commits both halves to the descriptor table in one SRAM write. A
+  read of either half returns the committed table entry.
+
+Layouts, partitions and descriptors
+-----------------------------------
+
+The register map and field layouts are in the interface description. The
+fields that the data flow uses are these.
+
+Layout (per parity, 8 of them)
+  ``code`` (0 LDPC, 1 turbo), ``bg`` (0 BG1, 1 BG2), ``qm``, ``banks``,
+  ``rows``, ``zc``, ``k`` (turbo K), ``ncb``, ``words``, ``filler_start``
+  and ``filler_count`` (LDPC ``K'-2Zc`` and ``K-K'``; turbo only
+  ``filler_count``, which is F).
+
+Partition (per parity and layout, 8 entries)
+  ``bank`` (physical bank) and ``row_base``.
+
+Descriptor (per parity, 128 of them)
+  ``layout``, ``rv``, ``prior``, ``save``, ``start_row`` and ``e``.
+
+Software computes ``words``, ``filler_start`` and ``filler_count`` from the
+code geometry. The block takes them as given.
+
+Throughput
+----------
+
+The input takes 8 LLRs a cycle. A full LDPC block (25,344 LLRs) takes 3,168
+beats, and the limit of 3,400 cycles from the first cycle that
+``dmp_valid`` offers the block to the acceptance of its last beat leaves 232
+cycles for the descriptor fetch, the scoreboard check, ``k0`` and the row
+starts, and conflicts. The input makes about half a word request a cycle,
+one read and one write, spread over the interleaved banks. With the two
+codes on different banks the LDPC input never meets a turbo drain.
+
+Back-to-back full LDPC blocks use the same seven banks, so block ``n+1`` is
+accepted only after block ``n`` has left: about 3,168 input cycles, the
+pipeline flush, and 1,632 output beats. The sustained rate with the decoder
+always ready is therefore about one full LDPC block every 4,850 cycles.
+Blocks on disjoint rows overlap their input and output.
+
+The LDPC formatter reads one word a beat. The turbo formatter needs 96 reads
+for each band of 128 beats.
+
+Resets
+------
+
+Core reset ``rst_n``
+  ``rst_n`` is synchronized by two plain flip-flops in ``rdm_reset_sync``,
+  so that the core reset is asserted and released on ``clk`` edges. Every
+  core flip-flop that needs a reset takes it synchronously from that output,
+  and every core ready and outgoing valid is gated by it, so the ports
+  change only at clock edges. The core reset empties every queue and
+  pipeline, clears the armed bits and counts, and restarts the 256-cycle
+  clear of the soft banks. Layout and partition registers and the
+  descriptor tables keep their contents, which software must rewrite before
+  it arms a parity. After the core reset the input stage and the load stream
+  discard beats until one is marked first, so a block cut by the reset is
+  never taken as a new block. While the core is in reset, the AHB slave
+  answers every core access, including one already waiting, with ERROR.
+  The minimum length of ``rst_n`` is 16 ``clk`` cycles, which covers the
+  synchronizer, the longest pipeline and the crossing's round trip through
+  the ``hclk`` synchronizers.
+
+Fabric reset ``ahb_hresetn``
+  ``ahb_hresetn`` is released synchronously to ``hclk`` by the system, as
+  AHB requires, and the fabric logic uses it as a synchronous reset. A
+  transfer in the first cycle after it ends is taken. It clears the AHB
+  slave, the interrupt enable and status, and both halves of the crossing. A
+  core access that was crossing when the fabric reset came either completes
+  in the core in full or not at all. The core and its traffic continue. The
+  minimum length of ``ahb_hresetn`` is 4 ``hclk`` cycles.
+
+The fronthaul pass-through has no reset.
+
+Clocking
+--------
+
+``clk`` clocks every core unit and the SRAMs, whose clock pins hang on the
+register tree. ``hclk`` clocks the AHB slave and the fabric half of the
+crossing. The crossing is a request and acknowledge handshake whose data is
+held stable while the request is pending, so only the request and
+acknowledge bits pass through two-flop synchronizers. Clock gates
+(``rdm_clock_gate``) cut the clock to the large register arrays when they are
+not written.
+
+Scan
+----
+
+Scan flip-flops are swapped in after synthesis and stitched by placement into
+chains of at most 700 flip-flops, one of them on ``hclk``. The chain count
+is set from the flip-flop count of the first synthesis. No chain ends on a
+synchronizer's first stage. The synchronizer flip-flops stay in the chains.
+
+Floorplan
+---------
+
+The core is about 180 um wide and 288 um tall (1.6 to 1), at 50% starting
+utilization. The banks stand in four columns of three, with pins facing two
+crossbar channels, and the combiner, arbiter and core tables in a spine
+between them. The descriptor tables sit at the south end of the spine.
+
+=================  ========================================================
+x from west (um)   Contents
+=================  ========================================================
+0 to 16            demapper port, input stage, pass-through stage 1
+16 to 33           bank column A (mirrored, pins east)
+33 to 57           channel 1: crossbar for columns A and B
+57 to 74           bank column B (pins west)
+74 to 92           spine: arbiter, combiner, core tables, descriptor tables
+92 to 109          bank column C (mirrored, pins east)
+109 to 133         channel 2: crossbar for columns C and D
+133 to 150         bank column D (pins west)
+150 to 180         turbo band buffer, LDPC formatter, HARQ, pass-through 2
+=================  ========================================================
+
+The HARQ ports are on the north edge, the AHB slave and crossing on the
+south edge. The fronthaul bus enters on the west and leaves on the east in
+one bit order, and crosses the die on M6.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 straps, and M6 and M7 straps on at most 25%
+of their tracks. It is fed at the strap ends on all four edges. The static
+drop limit is 3% per rail, with 3 mW per soft bank and 1 mW per descriptor
+table assumed.
+
+Units
+-----
+
+=====================  ====================================================
+Module                 Function
+=====================  ====================================================
+``rdm_passthru``       two register stages on the fronthaul bus
+``rdm_input``          framing, descriptor fetch, acceptance, transpose
+                       buffer, row aligner and request queue
+``rdm_addr_ldpc``      LDPC position and word walk, ``k0``, filler skip
+``rdm_addr_turbo``     turbo position and word walk, null skip
+``rdm_arbiter``        remap, bank grants, read-and-clear, bank clear after
+                       reset, occupancy scoreboard
+``rdm_combiner``       16-lane saturating read-modify-write with forwarding
+``rdm_ldpc_out``       LDPC read, rotation, filler and puncturing, prior add
+``rdm_turbo_out``      turbo band reads, band buffer, reorder, prior add
+``rdm_harq``           HARQ turn order, load stream, save stream
+``rdm_ahb``            AHB-Lite slave, fabric registers, interrupt
+``rdm_cdc``            request and acknowledge crossing, event crossing
+``rdm_tables``         layouts, partitions, armed bits and counts,
+                       descriptor tables, STATUS
+``rdm_sram_soft``      fakeram_256x128 wrapper
+``rdm_sram_desc``      fakeram7_128x64 wrapper
+``rdm_clock_gate``     ICGx1_ASAP7_75t_R wrapper
+``rdm_sync``           two-flop synchronizer
+``rdm_reset_sync``     core reset synchronizer
+=====================  ====================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The units meet through these handshakes. A pair ``x_valid``/``x_ready``
+transfers in a cycle where both are high, and a valid holds its payload until
+then. Types are in ``rdm_pkg``.
+
+Acceptance (``rdm_input`` to the scoreboard)
+  ``accept_valid`` with ``accept_block`` asks for a block's entry. The
+  scoreboard raises ``accept_ready`` in the same cycle when a slot is free
+  and no row of the block is held, and gives the slot number in
+  ``accept_slot``. The handshake is the block's acceptance: the tables count
+  it for its parity and ``rdm_harq`` records its place in the HARQ order.
+
+Word requests (``rdm_input`` to ``rdm_combiner``)
+  ``request_valid``/``request_ready`` with ``request``, one word a cycle at
+  most, in emission order. The ``last`` bit marks the block's final request.
+  After its write-back the block joins its formatter's queue.
+
+Descriptor read (``rdm_input`` to ``rdm_tables``)
+  ``desc_read_valid``/``desc_read_ready`` with parity and index. The entry
+  returns in ``desc_data`` with a one-cycle ``desc_data_valid`` some cycles
+  later. ``layout`` is a combinational lookup of ``layout_parity`` and
+  ``layout_index``.
+
+Formatter queue (core to ``rdm_ldpc_out`` or ``rdm_turbo_out``)
+  ``block_valid``/``block_ready`` with ``block`` and ``block_slot``, oldest
+  first. The formatter takes the block when it starts it.
+
+Read and clear (formatter to ``rdm_arbiter``)
+  ``read_valid``/``read_ready`` with ``read``. The arbiter reads the word
+  and writes zero to it in a later cycle. Data returns in request order with
+  a one-cycle ``read_data_valid``, at least two cycles after the handshake,
+  without back-pressure. A formatter has at most eight reads outstanding and
+  room for all of their data.
+
+Leaving (formatter to the scoreboard and tables)
+  A one-cycle ``leave_valid`` with ``leave_slot`` when the block's last beat
+  has been taken on the decoder port and, if saved, on the save stream.
+
+HARQ turn (formatter to ``rdm_harq``)
+  The formatter holds ``start_request`` with ``start_slot`` until
+  ``start_grant``. The grant comes in a cycle where the slot is the oldest
+  block still to use each HARQ stream that it uses, and the formatter starts
+  the block at that edge.
+
+Prior beats (``rdm_harq`` to a formatter)
+  ``prior_valid`` shows a load beat for the formatter that holds the load
+  turn. ``prior_take`` consumes it, with ``prior_take_last`` on the block's
+  last beat. ``rdm_harq`` checks the tag and the framing.
+
+Save beats (formatter to ``rdm_harq``)
+  ``save_valid``/``save_ready`` with data and framing. ``rdm_harq`` passes
+  the beats of the formatter that holds the save turn to the save port.
+
+Register access (``rdm_cdc`` to ``rdm_tables``)
+  A one-cycle ``core_request`` with ``core_write``, ``core_address`` and
+  ``core_wdata``, held stable until ``core_done``, a one-cycle pulse with
+  ``core_rdata`` and ``core_error``. On the fabric side ``fabric_request``
+  is held high until the one-cycle ``fabric_done``.
+
+Interrupt causes (core to ``rdm_cdc`` to ``rdm_ahb``)
+  Four one-cycle pulses on ``clk`` (parity 0 done, parity 1 done,
+  length error, prior error) become one-cycle pulses on ``hclk``.
