@@ -1,0 +1,1 @@
+# rdm reference model package
