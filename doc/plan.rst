@@ -137,7 +137,8 @@ A block's buffer is a run of *storage words*, 16 LLRs each.
   ``words = 32 (Rw + Pw)``. For K 6,144 this is 32 x 13 + 32 x 25 = 1,216.
 
 Lanes of a word that hold no position (past Ncb, past a column's end) are
-never written and stay zero.
+never written and stay zero. Every buffer has more than 16 valid positions,
+so a request never holds one position twice.
 
 Word to bank mapping
 ~~~~~~~~~~~~~~~~~~~~
@@ -211,9 +212,9 @@ own LLRs. No stall, forwarding or bank conflict reorders requests.
 As an example, take BG2, Zc 16, no filler, Ncb 800, Qm 4, E 3,220 and rv 0,
 so each row holds 805 LLRs and positions 14 and 814 coincide after the wrap.
 Position 14 is reached by row 0 at symbol 14 (group 0), row 1 at symbol 9
-(group 0) and row 2 at symbol 4 (group 0). Within group 0, row 0's request
-comes first, then row 1's, then row 2's. With LLRs +100, +100 and -100 the
-word holds ``sat(sat(100+100) - 100) = 27``.
+(group 0) and row 2 at symbol 4 (group 0), and later by rows 3 and 0 again. Within group 0, row 0's request
+comes first, then row 1's, then row 2's. With LLRs +100, +100 and -100 and
+zero for the later hits, the word holds ``sat(sat(100+100) - 100) = 27``.
 
 Output
 ------
@@ -343,7 +344,9 @@ Descriptor (per parity, 128 of them)
   ``layout``, ``rv``, ``prior``, ``save``, ``start_row`` and ``e``.
 
 Software computes ``words``, ``filler_start`` and ``filler_count`` from the
-code geometry. The block takes them as given.
+code geometry. The block takes them as given. Fields that a code does not use
+are written as zero (``k`` for LDPC, ``zc``, ``ncb`` and ``filler_start`` for
+turbo).
 
 Throughput
 ----------
