@@ -51,9 +51,10 @@ A code block moves through these steps.
 
 1. The demapper offers the block's first beat, marked by ``dmp_first``, with
    its tag (slot parity in bit 7, descriptor index in bits 6:0). The input
-   stage reads the descriptor and its layout, and waits until the block's
-   parity is open and the block's bank rows are free of every block in
-   flight. The block is then *accepted*.
+   stage waits until the block's parity is open, then reads the descriptor
+   and its layout, and waits until the block's bank rows are free of every
+   block in flight. The block is then *accepted*. Because the descriptor is
+   read only once the parity is open, it cannot change before acceptance.
 2. The input stage takes the block's ``ceil(E/8)`` beats, undoes the NR bit
    interleaver, walks the circular buffer from ``k0``, skips null and filler
    positions, and sends word-aligned requests of up to 16 lanes to the
@@ -318,7 +319,10 @@ Armed bits and block counts
 Writes to an armed parity
   A write to the layout, partition or descriptor registers of an armed
   parity, or to its ARM register, gets an ERROR response and changes
-  nothing.
+  nothing. The armed bit is sampled when the write reaches the core
+  tables, so a write that crosses while the parity's last block leaves is
+  taken. Software must not rely on ERROR to protect a parity that is
+  finishing.
 
 Descriptor commit
   A descriptor is 64 bits. Its low half is staged. The write of its high
