@@ -49,4 +49,512 @@ module rdm_ldpc_out
   output logic [2:0]   leave_slot
 );
 
+  localparam int FIFO_DEPTH = 10;
+
+  // Saturate a 9-bit sum to one LLR
+  function automatic logic [7:0] saturate(input logic [8:0] sum);
+    logic [7:0] result;
+    if (sum[8] == sum[7]) begin
+      result = sum[7:0];
+    end else if (sum[8]) begin
+      result = 8'h80;
+    end else begin
+      result = 8'h7f;
+    end
+    return result;
+  endfunction
+
+  // Block context
+  logic         busy;
+  logic [2:0]   slot;
+  logic [7:0]   tag;
+  logic         parity;
+  logic [2:0]   layout_index;
+  logic         with_prior;
+  logic         with_save;
+  logic [8:0]   lift_size;
+  logic [6:0]   last_circulant;
+  logic [14:0]  buffer_length;
+  logic [11:0]  word_count;
+  logic [14:0]  filler_start;
+  logic [15:0]  filler_end;
+  logic [2:0]   bank_count;
+  logic [8:0]   row_count;
+  logic [7:0]   start_row;
+
+  // Held prior beat
+  logic         prior_full;
+  logic [127:0] prior_hold;
+  logic [11:0]  prior_left;
+  logic         prior_more;
+  logic         prior_final;
+
+  // Beat walk
+  logic [6:0]   circulant;
+  logic         circulant_punctured;
+  logic [8:0]   remaining;
+  logic [14:0]  position;
+  logic         first_pending;
+
+  // Read walk
+  logic         read_pending;
+  read_t        read_request;
+  logic [11:0]  read_words;
+  logic [2:0]   read_bank;
+  logic [8:0]   read_row;
+  logic         read_tail;
+  logic [3:0]   reserved;
+  logic [3:0]   outstanding;
+
+  // Read data queue
+  logic [FIFO_DEPTH-1:0][127:0] fifo_word;
+  logic [3:0]   fifo_write_pointer;
+  logic [3:0]   fifo_read_pointer;
+  logic [3:0]   fifo_count;
+
+  // Word window
+  logic [11:0]  stream_index;
+  logic [127:0] low_word;
+  logic [127:0] high_word;
+  logic         low_valid;
+  logic         high_valid;
+
+  // Rotation stage
+  logic         rotate_valid;
+  logic [127:0] rotate_llr;
+  logic [127:0] rotate_prior;
+  logic [15:0]  rotate_filler;
+  logic [15:0]  rotate_zero;
+  logic [7:0]   rotate_tag;
+  logic [2:0]   rotate_slot;
+  logic         rotate_save;
+  logic         rotate_first;
+  logic         rotate_last;
+
+  // Output register and skid
+  logic         out_decoder_pending;
+  logic         out_save_pending;
+  logic [127:0] out_llr;
+  logic [7:0]   out_tag;
+  logic [2:0]   out_slot;
+  logic         out_first;
+  logic         out_last;
+  logic         skid_valid;
+  logic [127:0] skid_llr;
+  logic [7:0]   skid_tag;
+  logic [2:0]   skid_slot;
+  logic         skid_save;
+  logic         skid_first;
+  logic         skid_last;
+  logic         leave_pulse;
+  logic [2:0]   leave_slot_q;
+
+  // Take a granted block
+  assign start_request = block_valid && !busy && !reset;
+  assign start_slot = block_slot;
+  assign block_ready = start_request && start_grant;
+
+  // Decode the current beat
+  logic         punctured;
+  logic [4:0]   beat_lanes;
+  logic [3:0]   rotation;
+  logic         window_shift;
+  logic         beat_last;
+  logic         window_ready;
+  logic         stall;
+  logic         can_issue;
+  logic         issue;
+
+  assign punctured = circulant_punctured;
+  assign beat_lanes = (remaining >= 9'd16) ? 5'd16 : remaining[4:0];
+  assign rotation = position[3:0];
+  assign window_shift = !punctured && ({1'b0, rotation} + beat_lanes >= 5'd16);
+  assign beat_last = (circulant == last_circulant) && (remaining <= 9'd16);
+  assign window_ready = punctured || (low_valid && high_valid);
+
+  // Issue a beat
+  // The beat waits for the held prior, not for prior_valid, so that the
+  // late load port input never reaches the wide stage enables. The skid
+  // register is the only stall source, so ldpc_ready stays off this path.
+  assign stall = skid_valid;
+  assign can_issue = busy && !stall && window_ready && !reset;
+  assign issue = can_issue && (!with_prior || prior_full);
+
+  // Hold one prior beat ahead of the beat that uses it
+  logic prior_accept;
+
+  assign prior_take = prior_more && (!prior_full || can_issue) && !reset;
+  assign prior_take_last = prior_take && prior_final;
+  assign prior_accept = prior_take && prior_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prior_full <= 1'b0;
+    end else if (prior_accept) begin
+      prior_full <= 1'b1;
+    end else if (issue) begin
+      prior_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prior_accept) begin
+      prior_hold <= prior_data;
+    end
+  end
+
+  // Count the block's beats, 68 or 52 circulants of ceil(Zc/16) beats
+  logic [4:0]  circulant_beats;
+  logic [11:0] block_beats;
+
+  assign circulant_beats = 5'((block.layout.zc + 9'd15) >> 4);
+  assign block_beats = block.layout.bg
+                     ? ({2'd0, circulant_beats, 5'd0} + {3'd0, circulant_beats, 4'd0} + {5'd0, circulant_beats, 2'd0})
+                     : ({1'd0, circulant_beats, 6'd0} + {5'd0, circulant_beats, 2'd0});
+
+  // Keep the count's flags in flip-flops, since prior_take leaves the unit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prior_more <= 1'b0;
+    end else if (block_ready) begin
+      prior_more <= block.descriptor.prior;
+      prior_final <= block_beats == 12'd1;
+      prior_left <= block_beats;
+    end else if (prior_accept) begin
+      prior_more <= prior_left != 12'd1;
+      prior_final <= prior_left == 12'd2;
+      prior_left <= prior_left - 12'd1;
+    end
+  end
+
+  // Walk circulants and positions
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      first_pending <= 1'b0;
+    end else if (block_ready) begin
+      busy <= 1'b1;
+      first_pending <= 1'b1;
+      slot <= block_slot;
+      tag <= {block.parity, block.index};
+      parity <= block.parity;
+      layout_index <= block.descriptor.layout;
+      with_prior <= block.descriptor.prior;
+      with_save <= block.descriptor.save;
+      lift_size <= block.layout.zc;
+      last_circulant <= block.layout.bg ? 7'd51 : 7'd67;
+      buffer_length <= block.layout.ncb;
+      word_count <= block.layout.words;
+      filler_start <= block.layout.filler_start;
+      filler_end <= {1'b0, block.layout.filler_start} + {1'b0, block.layout.filler_count};
+      bank_count <= block.layout.banks;
+      row_count <= block.layout.rows;
+      start_row <= block.descriptor.start_row;
+      circulant <= '0;
+      circulant_punctured <= 1'b1;
+      remaining <= block.layout.zc;
+      position <= '0;
+    end else if (issue) begin
+      first_pending <= 1'b0;
+      if (beat_last) begin
+        busy <= 1'b0;
+      end
+      if (remaining <= 9'd16) begin
+        circulant <= circulant + 7'd1;
+        circulant_punctured <= circulant == 7'd0;
+        remaining <= lift_size;
+      end else begin
+        remaining <= remaining - 9'd16;
+      end
+      if (!punctured) begin
+        position <= position + {10'd0, beat_lanes};
+      end
+    end
+  end
+
+  // Request words in storage order
+  logic read_more;
+  logic launch;
+
+  assign read_more = busy && (read_words != word_count);
+  assign launch = read_more && (outstanding != 4'd8) && (reserved != 4'(FIFO_DEPTH))
+               && (!read_pending || read_ready) && !reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+    end else if (launch) begin
+      read_pending <= 1'b1;
+    end else if (read_ready) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      read_request.parity <= parity;
+      read_request.layout <= layout_index;
+      read_request.bank <= read_tail ? bank_count : read_bank;
+      read_request.row <= start_row + read_row[7:0];
+    end
+  end
+
+  // Step bank and row without a divider
+  always_ff @(posedge clk) begin
+    if (block_ready) begin
+      read_words <= '0;
+      read_bank <= '0;
+      read_row <= '0;
+      read_tail <= 1'b0;
+    end else if (launch) begin
+      read_words <= read_words + 12'd1;
+      if (read_tail) begin
+        read_row <= read_row + 9'd1;
+      end else if (read_bank == bank_count - 3'd1) begin
+        read_bank <= '0;
+        if (read_row == row_count - 9'd1) begin
+          read_row <= '0;
+          read_tail <= 1'b1;
+        end else begin
+          read_row <= read_row + 9'd1;
+        end
+      end else begin
+        read_bank <= read_bank + 3'd1;
+      end
+    end
+  end
+
+  assign read_valid = read_pending && !reset;
+  assign read = read_request;
+
+  // Count reads in flight and reads that still need queue room
+  // The queue has two entries more than the eight reads in flight, to
+  // cover its own write and the window fill in the credit loop.
+  logic pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+      reserved <= '0;
+    end else begin
+      outstanding <= outstanding + {3'd0, launch} - {3'd0, read_data_valid};
+      reserved <= reserved + {3'd0, launch} - {3'd0, pop};
+    end
+  end
+
+  // Queue returned words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_write_pointer <= '0;
+      fifo_read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (read_data_valid) begin
+        fifo_write_pointer <= (fifo_write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write_pointer + 4'd1;
+      end
+      if (pop) begin
+        fifo_read_pointer <= (fifo_read_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_pointer + 4'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, read_data_valid} - {3'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      fifo_word[fifo_write_pointer] <= read_data;
+    end
+  end
+
+  // Feed the window, with zero words past the block's end
+  logic         stream_end;
+  logic         stream_available;
+  logic [127:0] stream_word;
+  logic         shifted_low_valid;
+  logic         fill_low;
+  logic         fill_high;
+
+  assign stream_end = stream_index == word_count;
+  assign stream_available = stream_end || (fifo_count != 4'd0);
+  assign stream_word = stream_end ? '0 : fifo_word[fifo_read_pointer];
+  assign shifted_low_valid = (issue && window_shift) ? high_valid : low_valid;
+  assign fill_low = !shifted_low_valid && stream_available;
+  assign fill_high = shifted_low_valid && !(high_valid && !(issue && window_shift)) && stream_available;
+  assign pop = (fill_low || fill_high) && !stream_end && busy;
+
+  always_ff @(posedge clk) begin
+    if (reset || block_ready || (issue && beat_last)) begin
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
+      stream_index <= '0;
+    end else if (busy) begin
+      if (issue && window_shift) begin
+        low_word <= high_word;
+        low_valid <= high_valid;
+        high_valid <= 1'b0;
+      end
+      if (fill_low) begin
+        low_word <= stream_word;
+        low_valid <= 1'b1;
+      end
+      if (fill_high) begin
+        high_word <= stream_word;
+        high_valid <= 1'b1;
+      end
+      if (pop) begin
+        stream_index <= stream_index + 12'd1;
+      end
+    end
+  end
+
+  // Rotate the circulant onto lane 0 and mark lanes
+  logic [255:0]       window;
+  logic [127:0]       rotated;
+  logic signed [16:0] filler_low;
+  logic signed [16:0] filler_high;
+  logic signed [16:0] length_offset;
+  logic [15:0]        lane_used;
+  logic [15:0]        lane_filler;
+  logic [15:0]        lane_beyond;
+  logic [127:0]       prior_used;
+
+  assign window = {high_word, low_word};
+  assign rotated = window[8*rotation +: 128];
+  assign filler_low = {2'b00, filler_start} - {2'b00, position};
+  assign filler_high = {1'b0, filler_end} - {2'b00, position};
+  assign length_offset = {2'b00, buffer_length} - {2'b00, position};
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      lane_used[lane] = lane < beat_lanes;
+      lane_filler[lane] = (filler_low <= 17'(lane)) && (filler_high > 17'(lane));
+      lane_beyond[lane] = length_offset <= 17'(lane);
+      prior_used[8*lane +: 8] = (with_prior && lane_used[lane]) ? prior_hold[8*lane +: 8] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotate_valid <= 1'b0;
+    end else if (!stall) begin
+      rotate_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      rotate_llr <= rotated;
+      rotate_prior <= prior_used;
+      rotate_filler <= punctured ? 16'd0 : (lane_filler & lane_used);
+      rotate_zero <= punctured ? 16'hffff : (lane_beyond | ~lane_used);
+      rotate_tag <= tag;
+      rotate_slot <= slot;
+      rotate_save <= with_save;
+      rotate_first <= first_pending;
+      rotate_last <= beat_last;
+    end
+  end
+
+  // Insert filler and add the prior
+  logic [127:0] final_llr;
+  logic         final_valid;
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      logic [7:0] value;
+      logic [7:0] prior_lane;
+      if (rotate_filler[lane]) begin
+        value = 8'd127;
+      end else if (rotate_zero[lane]) begin
+        value = 8'd0;
+      end else begin
+        value = rotate_llr[8*lane +: 8];
+      end
+      prior_lane = rotate_prior[8*lane +: 8];
+      final_llr[8*lane +: 8] = saturate({value[7], value} + {prior_lane[7], prior_lane});
+    end
+  end
+
+  assign final_valid = rotate_valid && !stall;
+
+  // Hold each beat until decoder and save side have both taken it
+  logic out_busy;
+  logic out_done;
+  logic out_free;
+
+  assign out_busy = out_decoder_pending || out_save_pending;
+  assign out_done = out_busy && (!out_decoder_pending || ldpc_ready) && (!out_save_pending || save_ready);
+  assign out_free = !out_busy || out_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_decoder_pending <= 1'b0;
+      out_save_pending <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      if (skid_valid) begin
+        out_decoder_pending <= 1'b1;
+        out_save_pending <= skid_save;
+        skid_valid <= 1'b0;
+      end else begin
+        out_decoder_pending <= final_valid;
+        out_save_pending <= final_valid && rotate_save;
+      end
+    end else begin
+      out_decoder_pending <= out_decoder_pending && !ldpc_ready;
+      out_save_pending <= out_save_pending && !save_ready;
+      if (final_valid) begin
+        skid_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && skid_valid) begin
+      out_llr <= skid_llr;
+      out_tag <= skid_tag;
+      out_slot <= skid_slot;
+      out_first <= skid_first;
+      out_last <= skid_last;
+    end else if (out_free && final_valid) begin
+      out_llr <= final_llr;
+      out_tag <= rotate_tag;
+      out_slot <= rotate_slot;
+      out_first <= rotate_first;
+      out_last <= rotate_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_free && final_valid) begin
+      skid_llr <= final_llr;
+      skid_tag <= rotate_tag;
+      skid_slot <= rotate_slot;
+      skid_save <= rotate_save;
+      skid_first <= rotate_first;
+      skid_last <= rotate_last;
+    end
+  end
+
+  // Signal the block's departure
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leave_pulse <= 1'b0;
+    end else begin
+      leave_pulse <= out_done && out_last;
+    end
+    leave_slot_q <= out_slot;
+  end
+
+  // Drive the ports from flip-flops
+  assign ldpc_valid = out_decoder_pending && !reset;
+  assign ldpc_llr = out_llr;
+  assign ldpc_tag = out_tag;
+  assign ldpc_last = out_last;
+  assign save_valid = out_save_pending && !reset;
+  assign save_data = out_llr;
+  assign save_first = out_first;
+  assign save_last = out_last;
+  assign leave_valid = leave_pulse && !reset;
+  assign leave_slot = leave_slot_q;
+
 endmodule
