@@ -27,7 +27,7 @@ the results are kept with the runs.
      - high
      - An rv0 transmission with E 19,008 leaves words 1,188 to 1,583 stale, so a later rv2 or a saved buffer adds onto them, and a first-touch write would drop the prior.
      - Every free word holds zero because the bank clear after reset and the formatter's read-and-clear zero it, and the prior is added at the output (Buffer rules, HARQ prior and save).
-     - test=repetition (rv0 then rv2 of one block with prior), test=workload (a block after a different block on the same banks), combine_pipeline model
+     - test=harq (rv0 then rv2 of one block with prior and save, a block after a different block on the same banks), test=workload (retransmission with prior), combine_pipeline model
    * - O2
      - high
      - Turbo columns packed across word boundaries cost 154 reads per 16-row band instead of 96, so the drain falls to about 3.2 triplets a beat, and the 12,288-bit band buffer was missing from the area and scan budgets.
@@ -42,7 +42,7 @@ the results are kept with the runs.
      - medium
      - A second full LDPC block or a moved partition overwrites rows that the previous block has not drained, and priors offered in another order than the output deadlock the streams.
      - The occupancy scoreboard holds a first beat until its rows are free, and priors are taken in lockstep in the HARQ order (Occupancy scoreboard, HARQ prior and save).
-     - test=workload (back-to-back full blocks on shared banks), test=harq (a prior offered while a block without prior leaves), both models
+     - test=partition (back-to-back full blocks on shared banks), test=harq (a prior offered while a block without prior leaves), both models
    * - O5
      - medium
      - Three saturating contributions +100, +100 and -100 give 27 in one order and 100 in another, so the result depends on an order that was not fixed.
@@ -97,7 +97,7 @@ the results are kept with the runs.
      - medium
      - At 11 banks the two codes share a bank and both address it from row 0.
      - Partition entries carry a row base (Word to bank mapping).
-     - test=workload at SOFT_BANKS 11
+     - test=partition (eleven-bank partition with a shared tail bank), make sim11 (the workload with SOFT_BANKS 11, outside sign-off because the bench may not override parameters)
    * - R1
      - high
      - A draining parity that is still armed takes the first beat of the next slot of the same parity, which then runs with the old slot's descriptor.
@@ -122,12 +122,12 @@ the results are kept with the runs.
      - high
      - After a core reset the rest of a cut block is taken as a new block.
      - The input and the load stream discard beats until one carries dmp_first or harq_ld_first (Demapper input, Resets).
-     - test=core_reset, test=harq
+     - test=core_reset
    * - R6
      - high
      - The plan gives no word-to-bank mapping and no way to fit both full buffers into eleven banks.
      - Words interleave over the logical banks with a tail bank that both codes share at 11 banks (Word to bank mapping).
-     - test=partition, test=workload at SOFT_BANKS 11, test=ldpc_sizes, test=turbo_sizes
+     - test=partition, make sim11, test=ldpc_sizes, test=turbo_sizes
    * - M1
      - high
      - If the input stage reads the descriptor when the first beat arrives and then waits for the parity to open, as the data-flow steps can be read, a first beat of slot n+2 reads slot n's entry and keeps it after software rearms.

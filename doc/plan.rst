@@ -213,7 +213,8 @@ own LLRs. No stall, forwarding or bank conflict reorders requests.
 As an example, take BG2, Zc 16, no filler, Ncb 800, Qm 4, E 3,220 and rv 0,
 so each row holds 805 LLRs and positions 14 and 814 coincide after the wrap.
 Position 14 is reached by row 0 at symbol 14 (group 0), row 1 at symbol 9
-(group 0) and row 2 at symbol 4 (group 0), and later by rows 3 and 0 again. Within group 0, row 0's request
+(group 0) and row 2 at symbol 4 (group 0), and later by row 3 at symbol
+799 and row 2 at symbol 804. Within group 0, row 0's request
 comes first, then row 1's, then row 2's. With LLRs +100, +100 and -100 and
 zero for the later hits, the word holds ``sat(sat(100+100) - 100) = 27``.
 
