@@ -781,9 +781,12 @@ module rdm_tb;
     end
   end
 
-  // One hclk edge, with the fabric reset plan applied
+  // One hclk edge, with the fabric reset plan applied. Inputs change 1 ps
+  // after the edge, because Verilator lets a non-blocking drive from a
+  // suspended task reach the design's flip-flops at the same edge.
   task automatic hclk_edge();
     @(posedge hclk);
+    #(1ps);
     hclk_edges++;
     fabric_step();
   endtask
@@ -1221,6 +1224,7 @@ module rdm_tb;
     clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
     repeat (6) begin
       @(posedge clk);
+      #(1ps);
       randomize_inputs();
     end
 
@@ -1228,14 +1232,17 @@ module rdm_tb;
     #(200ps);
     rst_n = 1'b0;
     @(posedge hclk);
+    #(1ps);
     ahb_hresetn <= 1'b0;
     randomize_bus();
     repeat (8) begin
       @(posedge clk);
+      #(1ps);
       randomize_inputs();
     end
     quiet_inputs();
     @(posedge hclk);
+    #(1ps);
     bus_idle();
     started = 1'b1;
     repeat (16)
