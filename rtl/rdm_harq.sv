@@ -206,6 +206,7 @@ module rdm_harq
   always_ff @(posedge clk) begin
     if (reset) begin
       save_active <= 1'b0;
+      save_owner <= 1'b0;
     end else if (save_granted) begin
       save_active <= 1'b1;
       save_owner <= (grant[0] && slot_save[start_slot[0]]) ? 1'b0 : 1'b1;

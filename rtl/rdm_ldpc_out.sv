@@ -513,12 +513,22 @@ module rdm_ldpc_out
       out_llr <= skid_llr;
       out_tag <= skid_tag;
       out_slot <= skid_slot;
-      out_first <= skid_first;
-      out_last <= skid_last;
     end else if (out_free && final_valid) begin
       out_llr <= final_llr;
       out_tag <= rotate_tag;
       out_slot <= rotate_slot;
+    end
+  end
+
+  // Load the framing bits, reset so that they are never unknown
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (out_free && skid_valid) begin
+      out_first <= skid_first;
+      out_last <= skid_last;
+    end else if (out_free && final_valid) begin
       out_first <= rotate_first;
       out_last <= rotate_last;
     end
