@@ -28,6 +28,9 @@ module rdm_cdc (
   input  logic [3:0]  core_events
 );
 
+  // Registered fabric reset
+  logic        fabric_running;
+
   // The core half shows its state to hclk as two level bits. Each step into
   // BUSY and DONE changes one bit. Leaving DONE drops both bits at once, and
   // the passing values 01 and 10 read as neither idle nor done, so the skew
@@ -131,12 +134,18 @@ module rdm_cdc (
     .data_out (request_core)
   );
 
+  // Register the fabric reset on hclk. The port itself carries the AHB
+  // input delay, which would use up the crossing's one-period bound.
+  always_ff @(posedge hclk) begin
+    fabric_running <= ahb_hresetn;
+  end
+
   // Synchronize the fabric reset
   rdm_sync #(
     .WIDTH (1)
   ) fabric_reset_sync (
     .clk      (clk),
-    .data_in  (ahb_hresetn),
+    .data_in  (fabric_running),
     .data_out (fabric_running_core)
   );
 
