@@ -359,12 +359,19 @@ class Shelf:
 
 
 # Runs
-def case_workload(case):
+def case_workload(case, eleven=False):
     # Tables of the slot
     case.wait_ready()
     case.read(ID, ID_VALUE)
-    case.set_layout(0, 0, turbo(case, 6144, banks=5, rows=244), spread(range(7, 12), 0))
-    case.set_layout(0, 1, ldpc(case, 1, 384, qm=4, banks=7, rows=227), spread(range(0, 7), 0))
+    if eleven:
+        # Share bank 10 as both tails, LDPC from row 0 and turbo from row 48
+        case.set_layout(0, 0, turbo(case, 6144, banks=4, rows=256),
+                        spread(range(6, 10), 0) + [(10, 48)])
+        case.set_layout(0, 1, ldpc(case, 1, 384, qm=4, banks=6, rows=256),
+                        spread(range(0, 6), 0) + [(10, 0)])
+    else:
+        case.set_layout(0, 0, turbo(case, 6144, banks=5, rows=244), spread(range(7, 12), 0))
+        case.set_layout(0, 1, ldpc(case, 1, 384, qm=4, banks=7, rows=227), spread(range(0, 7), 0))
     case.set_descriptor(0, 0, case.descriptor(0, rv=0, e=18444))
     case.set_descriptor(0, 1, case.descriptor(1, rv=0, save=1, e=25344))
     case.set_descriptor(0, 2, case.descriptor(1, rv=2, prior=1, save=1, e=25344))
@@ -1043,6 +1050,7 @@ RUNS = {
     "both_resets": case_both_resets,
     "stalls": case_stalls,
     "errors": case_errors,
+    "workload11": lambda case: case_workload(case, eleven=True),
 }
 
 
