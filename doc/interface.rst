@@ -13,7 +13,7 @@ Parameters
 Name            Default  Meaning
 ==============  =======  ======================================================
 ``SOFT_BANKS``  12       soft banks built (11 or 12)
-``SCAN_CHAINS`` 36       scan chains; the last one is on ``hclk``
+``SCAN_CHAINS`` 46       scan chains; the last one is on ``hclk``
 ==============  =======  ======================================================
 
 Ports
@@ -72,8 +72,8 @@ Port                     Dir   Width  Clock     Meaning
 ``ahb_hresp``            out   1      hclk      ERROR response
 ``ahb_irq``              out   1      hclk      interrupt, level, active high
 ``scan_en``              in    1      either    scan shift enable
-``scan_in``              in    36     either    scan chain inputs
-``scan_out``             out   36     either    scan chain outputs
+``scan_in``              in    46     either    scan chain inputs
+``scan_out``             out   46     either    scan chain outputs
 =======================  ====  =====  ========  ==============================================
 
 Demapper input

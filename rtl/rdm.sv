@@ -2,7 +2,7 @@
 
 module rdm #(
   parameter int SOFT_BANKS  = 12,
-  parameter int SCAN_CHAINS = 36
+  parameter int SCAN_CHAINS = 46
 ) (
   // Clocks and core reset
   input  logic                   clk,
@@ -316,6 +316,7 @@ module rdm #(
   rdm_ldpc_out ldpc_out (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .block_valid     (block_valid[0]),
     .block_ready     (block_ready[0]),
     .block           (block[0]),

@@ -729,12 +729,26 @@ module rdm_turbo_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free && skid_valid) begin
+  // Load the output register through a clock gate. The decoder's ready
+  // arrives late in the cycle, so it drives one enable pin, not every bit.
+  logic out_load;
+  logic out_clock;
+
+  assign out_load = out_free && (skid_valid || final_valid);
+
+  rdm_clock_gate out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(test_enable),
+    .gated_clk  (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (skid_valid) begin
       out_llr <= skid_llr;
       out_tag <= skid_tag;
       out_slot <= skid_slot;
-    end else if (out_free && final_valid) begin
+    end else begin
       out_llr <= final_llr;
       out_tag <= add_tag;
       out_slot <= add_slot;
@@ -755,8 +769,10 @@ module rdm_turbo_out
     end
   end
 
+  // Copy every new beat while the skid register is empty, whatever the
+  // ready. Only skid_valid says whether the copy is needed.
   always_ff @(posedge clk) begin
-    if (!out_free && final_valid) begin
+    if (final_valid && !skid_valid) begin
       skid_llr <= final_llr;
       skid_tag <= add_tag;
       skid_slot <= add_slot;

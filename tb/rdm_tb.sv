@@ -122,8 +122,8 @@ module rdm_tb;
 
   // Scan, held off
   logic         scan_en;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [45:0]  scan_in;
+  logic [45:0]  scan_out;
 
   // Design under test
   rdm dut (

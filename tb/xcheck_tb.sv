@@ -4,7 +4,7 @@
 
 module xcheck_tb;
 
-  localparam int CHAINS = 36;
+  localparam int CHAINS = 46;
 
   logic                clk;
   logic                hclk;
