@@ -13,6 +13,14 @@
 #   make early            signoff --early on the placed design
 #   make clean-flow       remove build/flow
 #
+#   make model-test       reference model self-test
+#   make cases            regenerate the testbench cases from the model
+#   make bench            signoff's design and bench checks on the RTL
+#   make sim11            the workload with SOFT_BANKS 11
+#   make xcheck           four-state reset check of the synthesized netlist
+#   make model            Murphi models of the combine pipeline and the parity protocol
+#   make ci               everything that CI runs
+#
 # Stages rerun when the content of their inputs changes, not their dates.
 
 include flow/settings.mk
@@ -20,7 +28,8 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place ir flow ci-flow check-floorplan early clean-flow FORCE
+.PHONY: help kit synth scan floorplan pdn place ir flow ci-flow check-floorplan early clean-flow FORCE \
+        model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
 RTL_FILES ?= rtl/rdm_pkg.sv $(filter-out rtl/rdm_pkg.sv rtl/fakeram%,$(sort $(wildcard rtl/*.sv)))
@@ -127,3 +136,29 @@ early: $(F)/placed.odb
 
 clean-flow:
 	rm -rf $(F)
+
+# Reference model
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 tests/gen_cases.py
+
+# Testbench under sign-off
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+# Workload with eleven banks
+sim11:
+	bash scripts/sim11.sh
+
+# Four-state reset check
+xcheck: $(F)/synth.v
+	bash scripts/xcheck.sh $(F)/synth.v
+
+# Model checking, outside CI
+model:
+	bash scripts/run_models.sh
+
+# Continuous integration
+ci: model-test bench sim11 xcheck ci-flow early
