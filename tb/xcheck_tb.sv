@@ -107,8 +107,8 @@ module xcheck_tb;
   // Check control outputs at every core edge once reset has acted
   always @(negedge clk) begin
     if (checking) begin
-      if ($isunknown({dmp_ready, ldpc_valid, ldpc_last, turbo_valid, turbo_last, harq_ld_ready,
-                      harq_sv_valid, harq_sv_first, harq_sv_last, fh_out_valid})) begin
+      if ((^{dmp_ready, ldpc_valid, ldpc_last, turbo_valid, turbo_last, harq_ld_ready,
+             harq_sv_valid, harq_sv_first, harq_sv_last, fh_out_valid}) === 1'bx) begin
         if (unknown < 10)
           $display("xcheck: unknown core control output at cycle %0d: %b", cycle,
                    {dmp_ready, ldpc_valid, ldpc_last, turbo_valid, turbo_last, harq_ld_ready,
@@ -120,7 +120,7 @@ module xcheck_tb;
 
   always @(negedge hclk) begin
     if (checking) begin
-      if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) begin
+      if ((^{ahb_hreadyout, ahb_hresp, ahb_irq}) === 1'bx) begin
         if (unknown < 10)
           $display("xcheck: unknown AHB control output at cycle %0d: %b", cycle,
                    {ahb_hreadyout, ahb_hresp, ahb_irq});
