@@ -18,18 +18,18 @@ are in ``flow/rdm.sdc`` and the pin orders in ``flow/pins/``.
 Stages
 ------
 
-=================  ===============================  ======================================
-Target             Script                           Result in build/flow/
-=================  ===============================  ======================================
-``make kit``       ``flow/kit.py``                  ``kit/`` (LEF, Liberty, layer map)
-``make synth``     ``flow/synth.tcl``               ``synth.v``, ``synth_cells.txt``
-``make scan``      ``flow/scan_swap.py``            ``scan.odb``, ``scan.v``
-``make floorplan`` ``flow/floorplan.py``            ``floorplan.odb``
-``make pdn``       ``flow/pdn.tcl``                 ``pdn.odb``, ``pdn_share.txt``
-``make place``     ``flow/place.tcl``               ``placed.odb``, ``place_timing.txt``,
-                                                    ``placed.png``
-``make ir``        ``flow/ir.tcl``                  ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
-=================  ===============================  ======================================
+==================  =====================  ==========================================
+Target              Script                 Result in build/flow/
+==================  =====================  ==========================================
+``make kit``        ``flow/kit.py``        ``kit/`` (LEF, Liberty, layer map)
+``make synth``      ``flow/synth.tcl``     ``synth.v``, ``synth_cells.txt``
+``make scan``       ``flow/scan_swap.py``  ``scan.odb``, ``scan.v``
+``make floorplan``  ``flow/floorplan.py``  ``floorplan.odb``
+``make pdn``        ``flow/pdn.tcl``       ``pdn.odb``, ``pdn_share.txt``
+``make place``      ``flow/place.tcl``     ``placed.odb``, ``place_timing.txt``,
+                                           ``placed.png``
+``make ir``         ``flow/ir.tcl``        ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
+==================  =====================  ==========================================
 
 ``make flow`` runs every stage and the floorplan check. ``make help`` lists
 the targets. ``make clean-flow`` removes ``build/flow/``, and the flow works
@@ -109,11 +109,13 @@ Placement
 ~~~~~~~~~
 
 ``flow/place.tcl`` reads the SS views and ``flow/rdm.sdc`` in the flow's own
-mode (``FLOW_SDC_MODE=flow``), which keeps the functional clocks and port
-budgets and leaves ``scan_en`` free. Clock wires are estimated on M5. The
+mode (``FLOW_SDC_MODE=flow``), which equals ``func`` through placement.
+``scan_en`` is held at 0 there, because its 30,000 loads fit no 943 ps
+budget. Its paths are timed in ``shift``. Clock wires are estimated on M5. The
 stage fails if ``check_setup`` finds an unconstrained endpoint, an unclocked
 register or a loop. It then runs timing-driven global placement,
-``repair_design`` and detailed placement on 8 threads, and reports setup
+``repair_design``, detailed placement, ``repair_timing`` and detailed
+placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
 the log shows a constraint that matched nothing.
 
@@ -136,13 +138,13 @@ Constraints
 ``SIGNOFF_MODE`` (``func`` or ``shift``), else ``FLOW_SDC_MODE``. Times are in
 ps and loads in fF.
 
-========  ===========  ===========  ===========================================
-Mode      ``clk``      ``hclk``     ``scan_en``
-========  ===========  ===========  ===========================================
-func      943 ps       2,500 ps     held 0
-shift     10,000 ps    10,000 ps    held 1, every port budget 3,000 ps
-flow      943 ps       2,500 ps     free, with a 470 ps budget
-========  ===========  ===========  ===========================================
+=====  =========  =========  ==================================
+Mode   ``clk``    ``hclk``   ``scan_en``
+=====  =========  =========  ==================================
+func   943 ps     2,500 ps   held 0
+shift  10,000 ps  10,000 ps  held 1, every port budget 3,000 ps
+flow   943 ps     2,500 ps   held 0, as in func
+=====  =========  =========  ==================================
 
 Port budgets count from the mean clock arrival (``at_mean_arrival``), from
 0 ps up to the budget of each interface. The AHB ports and the last scan
@@ -163,18 +165,18 @@ and placement with the checks above, then ``scripts/check_floorplan.py``.
 That script holds the placed database and the settings to the targets
 below and fails on any miss.
 
-=====================================  ==========================================
-Target                                 Checked on
-=====================================  ==========================================
-utilization 50% +/- 5 points           ``floorplan.odb``
-core aspect 1.6 +/- 5%                 ``placed.odb``
-keep-out around every macro            placement blockages
-macro orientations and column order    soft banks and descriptor tables
-pins on the sides and layers listed    ``flow/pins/*.txt``
-no pin above M7, no M8, M9, V7, V8     pins and technology
-routing layers M2 to M7                ``flow/settings.mk``
-chains of at most 700 flops            scan ports, once stitched
-=====================================  ==========================================
+===================================  ================================
+Target                               Checked on
+===================================  ================================
+utilization 50% +/- 5 points         ``floorplan.odb``
+core aspect 1.6 +/- 5%               ``placed.odb``
+keep-out around every macro          placement blockages
+macro orientations and column order  soft banks and descriptor tables
+pins on the sides and layers listed  ``flow/pins/*.txt``
+no pin above M7, no M8, M9, V7, V8   pins and technology
+routing layers M2 to M7              ``flow/settings.mk``
+chains of at most 700 flops          scan ports, once stitched
+===================================  ================================
 
 ``make early`` runs ``signoff run signoff/rdm.toml --early`` on the placed
 database. Chain stitching, clock tree synthesis and routing are later

@@ -9,72 +9,72 @@ transfers, except through a core reset.
 Parameters
 ----------
 
-==============  =======  ======================================================
-Name            Default  Meaning
-==============  =======  ======================================================
-``SOFT_BANKS``  12       soft banks built (11 or 12)
-``SCAN_CHAINS`` 46       scan chains; the last one is on ``hclk``
-==============  =======  ======================================================
+==================  =======  ========================================
+Name                Default  Meaning
+==================  =======  ========================================
+``SOFT_BANKS``      12       soft banks built (11 or 12)
+``SCAN_CHAINS``     46       scan chains; the last one is on ``hclk``
+==================  =======  ========================================
 
 Ports
 -----
 
-=======================  ====  =====  ========  ==============================================
-Port                     Dir   Width  Clock     Meaning
-=======================  ====  =====  ========  ==============================================
-``clk``                  in    1                core clock, 943 ps
-``rst_n``                in    1      async     core reset, active low
-``hclk``                 in    1                fabric clock, 2.5 ns
-``dmp_valid``            in    1      clk       demapper beat valid
-``dmp_ready``            out   1      clk       beat taken
-``dmp_llr``              in    64     clk       8 LLRs, LLR ``n mod 8`` in bits ``8l+7:8l``
-``dmp_tag``              in    8      clk       bit 7 slot parity, bits 6:0 descriptor index
-``dmp_first``            in    1      clk       first beat of a block
-``dmp_last``             in    1      clk       last beat of a block (checked only)
-``fh_in_valid``          in    1      clk       fronthaul sample valid
-``fh_in_data``           in    256    clk       fronthaul samples
-``fh_out_valid``         out   1      clk       ``fh_in_valid`` two cycles later
-``fh_out_data``          out   256    clk       ``fh_in_data`` two cycles later
-``ldpc_valid``           out   1      clk       LDPC beat valid
-``ldpc_ready``           in    1      clk       LDPC decoder takes the beat
-``ldpc_llr``             out   128    clk       16 LLRs, lane ``l`` in bits ``8l+7:8l``
-``ldpc_tag``             out   8      clk       the block's tag
-``ldpc_last``            out   1      clk       last beat of the block
-``turbo_valid``          out   1      clk       turbo beat valid
-``turbo_ready``          in    1      clk       turbo decoder takes the beat
-``turbo_llr``            out   96     clk       4 triplets, triplet ``t`` in bits ``24t+23:24t``
-``turbo_tag``            out   8      clk       the block's tag
-``turbo_last``           out   1      clk       last beat of the block
-``harq_ld_valid``        in    1      clk       prior beat valid
-``harq_ld_ready``        out   1      clk       prior beat taken
-``harq_ld_data``         in    128    clk       prior, in the output beat's lane layout
-``harq_ld_tag``          in    8      clk       tag of the block the prior is for
-``harq_ld_first``        in    1      clk       first beat of a block's prior
-``harq_ld_last``         in    1      clk       last beat of a block's prior
-``harq_sv_valid``        out   1      clk       save beat valid
-``harq_sv_ready``        in    1      clk       save beat taken
-``harq_sv_data``         out   128    clk       the output beat, turbo zero-extended
-``harq_sv_tag``          out   8      clk       the block's tag
-``harq_sv_first``        out   1      clk       first beat of the block
-``harq_sv_last``         out   1      clk       last beat of the block
-``ahb_hresetn``          in    1      hclk      fabric reset, active low, synchronous
-``ahb_hsel``             in    1      hclk      AHB-Lite slave select
-``ahb_haddr``            in    16     hclk      byte address
-``ahb_htrans``           in    2      hclk      transfer type
-``ahb_hwrite``           in    1      hclk      write
-``ahb_hsize``            in    3      hclk      size; only 32-bit transfers are taken
-``ahb_hburst``           in    3      hclk      burst type, ignored
-``ahb_hprot``            in    4      hclk      protection, ignored
-``ahb_hwdata``           in    32     hclk      write data
-``ahb_hready``           in    1      hclk      bus ready
-``ahb_hreadyout``        out   1      hclk      slave ready
-``ahb_hrdata``           out   32     hclk      read data
-``ahb_hresp``            out   1      hclk      ERROR response
-``ahb_irq``              out   1      hclk      interrupt, level, active high
-``scan_en``              in    1      either    scan shift enable
-``scan_in``              in    46     either    scan chain inputs
-``scan_out``             out   46     either    scan chain outputs
-=======================  ====  =====  ========  ==============================================
+=================  ===  =====  ======  ================================================
+Port               Dir  Width  Clock   Meaning
+=================  ===  =====  ======  ================================================
+``clk``            in   1              core clock, 943 ps
+``rst_n``          in   1      async   core reset, active low
+``hclk``           in   1              fabric clock, 2.5 ns
+``dmp_valid``      in   1      clk     demapper beat valid
+``dmp_ready``      out  1      clk     beat taken
+``dmp_llr``        in   64     clk     8 LLRs, LLR ``n mod 8`` in bits ``8l+7:8l``
+``dmp_tag``        in   8      clk     bit 7 slot parity, bits 6:0 descriptor index
+``dmp_first``      in   1      clk     first beat of a block
+``dmp_last``       in   1      clk     last beat of a block (checked only)
+``fh_in_valid``    in   1      clk     fronthaul sample valid
+``fh_in_data``     in   256    clk     fronthaul samples
+``fh_out_valid``   out  1      clk     ``fh_in_valid`` two cycles later
+``fh_out_data``    out  256    clk     ``fh_in_data`` two cycles later
+``ldpc_valid``     out  1      clk     LDPC beat valid
+``ldpc_ready``     in   1      clk     LDPC decoder takes the beat
+``ldpc_llr``       out  128    clk     16 LLRs, lane ``l`` in bits ``8l+7:8l``
+``ldpc_tag``       out  8      clk     the block's tag
+``ldpc_last``      out  1      clk     last beat of the block
+``turbo_valid``    out  1      clk     turbo beat valid
+``turbo_ready``    in   1      clk     turbo decoder takes the beat
+``turbo_llr``      out  96     clk     4 triplets, triplet ``t`` in bits ``24t+23:24t``
+``turbo_tag``      out  8      clk     the block's tag
+``turbo_last``     out  1      clk     last beat of the block
+``harq_ld_valid``  in   1      clk     prior beat valid
+``harq_ld_ready``  out  1      clk     prior beat taken
+``harq_ld_data``   in   128    clk     prior, in the output beat's lane layout
+``harq_ld_tag``    in   8      clk     tag of the block the prior is for
+``harq_ld_first``  in   1      clk     first beat of a block's prior
+``harq_ld_last``   in   1      clk     last beat of a block's prior
+``harq_sv_valid``  out  1      clk     save beat valid
+``harq_sv_ready``  in   1      clk     save beat taken
+``harq_sv_data``   out  128    clk     the output beat, turbo zero-extended
+``harq_sv_tag``    out  8      clk     the block's tag
+``harq_sv_first``  out  1      clk     first beat of the block
+``harq_sv_last``   out  1      clk     last beat of the block
+``ahb_hresetn``    in   1      hclk    fabric reset, active low, synchronous
+``ahb_hsel``       in   1      hclk    AHB-Lite slave select
+``ahb_haddr``      in   16     hclk    byte address
+``ahb_htrans``     in   2      hclk    transfer type
+``ahb_hwrite``     in   1      hclk    write
+``ahb_hsize``      in   3      hclk    size; only 32-bit transfers are taken
+``ahb_hburst``     in   3      hclk    burst type, ignored
+``ahb_hprot``      in   4      hclk    protection, ignored
+``ahb_hwdata``     in   32     hclk    write data
+``ahb_hready``     in   1      hclk    bus ready
+``ahb_hreadyout``  out  1      hclk    slave ready
+``ahb_hrdata``     out  32     hclk    read data
+``ahb_hresp``      out  1      hclk    ERROR response
+``ahb_irq``        out  1      hclk    interrupt, level, active high
+``scan_en``        in   1      either  scan shift enable
+``scan_in``        in   46     either  scan chain inputs
+``scan_out``       out  46     either  scan chain outputs
+=================  ===  =====  ======  ================================================
 
 Demapper input
 --------------
@@ -142,19 +142,19 @@ transfer gets the two-cycle ERROR response when:
 Register map
 ~~~~~~~~~~~~
 
-==========================  ===========  ======  ================================================
-Address                     Name         Access  Contents
-==========================  ===========  ======  ================================================
-0x0000                      ID           RO      0x52444D01
-0x0004                      STATUS       RO      core status
-0x0008                      IRQ_STATUS   RW1C    interrupt causes
-0x000C                      IRQ_ENABLE   RW      interrupt enables, reset 0
-0x0010, 0x0014              ARM0, ARM1   RW      arm a parity with its block count
-0x0100 + 0x80p + 0x10l + 4i LAYOUT       RW      word ``i`` (0 to 3) of layout ``l``, parity ``p``
-0x0200 + 0x80p + 0x10l + 4i PARTITION    RW      entries ``2i`` and ``2i+1`` of layout ``l``
-0x1000 + 0x400p + 8d        DESC_LO      RW      low half of descriptor ``d`` (staged)
-0x1004 + 0x400p + 8d        DESC_HI      RW      high half of descriptor ``d`` (commits)
-==========================  ===========  ======  ================================================
+=====================================  ==========  ======  =================================================
+Address                                Name        Access  Contents
+=====================================  ==========  ======  =================================================
+0x0000                                 ID          RO      0x52444D01
+0x0004                                 STATUS      RO      core status
+0x0008                                 IRQ_STATUS  RW1C    interrupt causes
+0x000C                                 IRQ_ENABLE  RW      interrupt enables, reset 0
+0x0010, 0x0014                         ARM0, ARM1  RW      arm a parity with its block count
+0x0100 + 0x80p + 0x10l + 4i LAYOUT                 RW      word ``i`` (0 to 3) of layout ``l``, parity ``p``
+0x0200 + 0x80p + 0x10l + 4i PARTITION              RW      entries ``2i`` and ``2i+1`` of layout ``l``
+0x1000 + 0x400p + 8d                   DESC_LO     RW      low half of descriptor ``d`` (staged)
+0x1004 + 0x400p + 8d                   DESC_HI     RW      high half of descriptor ``d`` (commits)
+=====================================  ==========  ======  =================================================
 
 ID, IRQ_STATUS and IRQ_ENABLE are on ``hclk`` and answer without crossing.
 The others are core registers.
@@ -162,27 +162,27 @@ The others are core registers.
 STATUS
 ~~~~~~
 
-=====  ==============  ==============================================
-Bits   Field           Meaning
-=====  ==============  ==============================================
-0      armed0          parity 0 armed
-1      armed1          parity 1 armed
-2      open0           parity 0 armed and accepting blocks
-3      open1           parity 1 armed and accepting blocks
-8      ready           the bank clear after the core reset is done
-=====  ==============  ==============================================
+====  ======  ===========================================
+Bits  Field   Meaning
+====  ======  ===========================================
+0     armed0  parity 0 armed
+1     armed1  parity 1 armed
+2     open0   parity 0 armed and accepting blocks
+3     open1   parity 1 armed and accepting blocks
+8     ready   the bank clear after the core reset is done
+====  ======  ===========================================
 
 IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====  ===============  ======================================================
-Bit    Cause            Set when
-=====  ===============  ======================================================
-0      parity0_done     the armed bit of parity 0 clears
-1      parity1_done     the armed bit of parity 1 clears
-2      length_error     ``dmp_first`` or ``dmp_last`` disagrees with E
-3      prior_error      a prior's tag or ``harq_ld_last`` disagrees
-=====  ===============  ======================================================
+===  ============  ==============================================
+Bit  Cause         Set when
+===  ============  ==============================================
+0    parity0_done  the armed bit of parity 0 clears
+1    parity1_done  the armed bit of parity 1 clears
+2    length_error  ``dmp_first`` or ``dmp_last`` disagrees with E
+3    prior_error   a prior's tag or ``harq_ld_last`` disagrees
+===  ============  ==============================================
 
 A cause sets its bit whatever the enable. Writing 1 clears a bit, and a cause
 in the same cycle wins. ``ahb_irq`` is high while any enabled bit is set. The
@@ -191,35 +191,35 @@ fabric reset clears both registers.
 ARM0 and ARM1
 ~~~~~~~~~~~~~
 
-======  ==========  ==========================================================
-Bits    Field       Meaning
-======  ==========  ==========================================================
-7:0     count       blocks in the slot, 1 to 128 (write arms the parity)
-15:8    accepted    blocks accepted so far (read only)
-23:16   left        blocks that have left so far (read only)
-31      armed       armed bit (read only)
-======  ==========  ==========================================================
+=====  ========  ====================================================
+Bits   Field     Meaning
+=====  ========  ====================================================
+7:0    count     blocks in the slot, 1 to 128 (write arms the parity)
+15:8   accepted  blocks accepted so far (read only)
+23:16  left      blocks that have left so far (read only)
+31     armed     armed bit (read only)
+=====  ========  ====================================================
 
 A write arms the parity with ``count`` and zeroes ``accepted`` and ``left``.
 
 LAYOUT
 ~~~~~~
 
-======  ======  ===================  ============================================
-Word    Bits    Field                Meaning
-======  ======  ===================  ============================================
-0       0       code                 0 LDPC, 1 turbo
-0       1       bg                   0 BG1, 1 BG2 (LDPC)
-0       7:4     qm                   modulation order 1, 2, 4, 6 or 8 (LDPC)
-0       10:8    banks                interleaved logical banks, 1 to 7
-0       24:16   rows                 rows in each interleaved bank, 1 to 256
-1       8:0     zc                   lifting size (LDPC)
-1       28:16   k                    block size K (turbo)
-2       14:0    ncb                  circular buffer length Ncb (LDPC)
-2       27:16   words                storage words of the buffer
-3       14:0    filler_start         first filler position, ``K'-2Zc`` (LDPC)
-3       30:16   filler_count         filler bits, ``K-K'`` (LDPC) or F (turbo)
-======  ======  ===================  ============================================
+====  =====  ============  =========================================
+Word  Bits   Field         Meaning
+====  =====  ============  =========================================
+0     0      code          0 LDPC, 1 turbo
+0     1      bg            0 BG1, 1 BG2 (LDPC)
+0     7:4    qm            modulation order 1, 2, 4, 6 or 8 (LDPC)
+0     10:8   banks         interleaved logical banks, 1 to 7
+0     24:16  rows          rows in each interleaved bank, 1 to 256
+1     8:0    zc            lifting size (LDPC)
+1     28:16  k             block size K (turbo)
+2     14:0   ncb           circular buffer length Ncb (LDPC)
+2     27:16  words         storage words of the buffer
+3     14:0   filler_start  first filler position, ``K'-2Zc`` (LDPC)
+3     30:16  filler_count  filler bits, ``K-K'`` (LDPC) or F (turbo)
+====  =====  ============  =========================================
 
 Bits not listed read as zero.
 
@@ -233,16 +233,16 @@ bits 15:8 the row base.
 Descriptor
 ~~~~~~~~~~
 
-=====  ======  ============  ============================================
-Half   Bits    Field         Meaning
-=====  ======  ============  ============================================
-LO     2:0     layout        layout index
-LO     5:4     rv            redundancy version
-LO     8       prior         add a HARQ prior at the output
-LO     9       save          send the output on the save stream
-LO     23:16   start_row     row offset added to every row base
-HI     16:0    e             rate-matched length E
-=====  ======  ============  ============================================
+====  =====  =========  ==================================
+Half  Bits   Field      Meaning
+====  =====  =========  ==================================
+LO    2:0    layout     layout index
+LO    5:4    rv         redundancy version
+LO    8      prior      add a HARQ prior at the output
+LO    9      save       send the output on the save stream
+LO    23:16  start_row  row offset added to every row base
+HI    16:0   e          rate-matched length E
+====  =====  =========  ==================================
 
 Where requests meet
 -------------------
@@ -250,25 +250,25 @@ Where requests meet
 These are the outcomes where two requests can meet on one bank, word, table
 or register.
 
-=============================================  =====================================================
-Case                                           Outcome
-=============================================  =====================================================
-two requests hit one word in the combiner      combined in emission order; the younger one sees the
-                                               older one's sum by forwarding
-write-back against a read on one bank          the write-back has priority; the read waits
-formatter read against combiner read           the combiner's read has priority
-LDPC formatter against turbo formatter         fixed priority, LDPC first
-a block onto rows of a block in flight         the first beat waits until the older block has left
-a partition moved onto a draining block        as above
-a first beat of an unarmed or closed parity    waits at the input
-a write to an armed parity                     ERROR, nothing changes
-a write to ARM of an armed parity              ERROR, nothing changes
-a descriptor read between its two halves       returns the committed entry, not the staged half
-a prior for a block that asked for none        not taken; it waits for the next block with a prior
-a block with prior behind one without          the block without prior does not wait for the stream
-a core access during the core reset            ERROR, also for one already waiting
-an access in the first hclk cycle after the    taken
+===========================================  ====================================================
+Case                                         Outcome
+===========================================  ====================================================
+two requests hit one word in the combiner    combined in emission order; the younger one sees the
+                                             older one's sum by forwarding
+write-back against a read on one bank        the write-back has priority; the read waits
+formatter read against combiner read         the combiner's read has priority
+LDPC formatter against turbo formatter       fixed priority, LDPC first
+a block onto rows of a block in flight       the first beat waits until the older block has left
+a partition moved onto a draining block      as above
+a first beat of an unarmed or closed parity  waits at the input
+a write to an armed parity                   ERROR, nothing changes
+a write to ARM of an armed parity            ERROR, nothing changes
+a descriptor read between its two halves     returns the committed entry, not the staged half
+a prior for a block that asked for none      not taken; it waits for the next block with a prior
+a block with prior behind one without        the block without prior does not wait for the stream
+a core access during the core reset          ERROR, also for one already waiting
+an access in the first hclk cycle after the  taken
 fabric reset
-an access in the first cycle after the core    ERROR until the crossing sees the core out of reset
+an access in the first cycle after the core  ERROR until the crossing sees the core out of reset
 reset
-=============================================  =====================================================
+===========================================  ====================================================
