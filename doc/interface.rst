@@ -223,6 +223,12 @@ Word  Bits   Field         Meaning
 
 Bits not listed read as zero.
 
+An LDPC layout must place its filler bits wholly inside the circular buffer,
+so ``filler_start + filler_count`` must not exceed ``ncb``. Every NR layout
+meets this, because ``Ncb`` is at least ``K-2Zc`` there. The block's output
+for a layout that breaks the rule is not defined, and the testbench does not
+use one.
+
 PARTITION
 ~~~~~~~~~
 

@@ -437,6 +437,31 @@ def case_ldpc_sizes(case):
         case.run(block, signal_done=done if last else None)
     case.wait("ahb", done)
     case.finish()
+    filler_corners(case)
+
+
+def filler_corners(case):
+    """Filler from position 0, and filler that runs past a limited buffer, on parity 1"""
+    # K' 32 puts the filler at position 0. K' 80 with Ncb 100 runs the
+    # filler past Ncb, with a walk too short to reach it.
+    shelf = Shelf(list(range(0, 12)))
+    geometries = [
+        # bg, zc, k_prime, ncb, qm, rv, e, banks
+        (2, 16, 32, None, 2, 0, 1000, 4),
+        (2, 16, 32, None, 4, 2, 1200, 3),
+        (2, 16, 80, 100, 1, 0, 40, 2),
+    ]
+    for index, (bg, zc, k_prime, ncb, qm, rv, e, banks) in enumerate(geometries):
+        layout = ldpc(case, bg, zc, k_prime, ncb=ncb, qm=qm, banks=banks)
+        case.set_layout(1, index, layout, shelf.place(layout))
+        case.set_descriptor(1, index, case.descriptor(index, rv=rv, e=e))
+    case.arm(1, len(geometries))
+    done = case.event()
+    for index in range(len(geometries)):
+        last = index == len(geometries) - 1
+        case.run(case.make_block(1, index), signal_done=done if last else None)
+    case.wait("ahb", done)
+    case.finish()
 
 
 def case_turbo_sizes(case):
@@ -515,6 +540,29 @@ def case_repetition(case):
     assert first.output == second.output
     case.run(first)
     case.run(second, signal_done=done)
+    case.wait("ahb", done)
+    case.finish()
+    alternate_rows(case)
+
+
+def alternate_rows(case):
+    """Qm 4 with E twice the buffer: rows 0 and 2, and rows 1 and 3, hit the same words"""
+    geometries = [
+        # bg, zc, qm, e, banks, row base
+        (2, 8, 4, 800, 5, 0),
+        (2, 16, 4, 1600, 4, 40),
+        (1, 8, 8, 2112, 3, 80),
+    ]
+    for index, (bg, zc, qm, e, banks, base) in enumerate(geometries):
+        case.set_layout(1, index, ldpc(case, bg, zc, qm=qm, banks=banks),
+                        spread(range(0, banks), base))
+        case.set_descriptor(1, index, case.descriptor(index, rv=0, e=e))
+    case.arm(1, len(geometries))
+    done = case.event()
+    for index in range(len(geometries)):
+        last = index == len(geometries) - 1
+        case.run(case.make_block(1, index, llrs=case.strong_llrs(geometries[index][3], 40)),
+                 signal_done=done if last else None)
     case.wait("ahb", done)
     case.finish()
 
@@ -641,6 +689,94 @@ def case_partition(case):
     case.expect(eleven_ldpc_block)
     case.wait("ahb", done)
     case.finish()
+    turbo_walk_corners(case)
+    slots_full(case)
+    narrow_turbo(case)
+
+
+def turbo_walk_corners(case):
+    """Turbo walks that start in and step into a tail bank, and fillers that empty columns"""
+    # K 1,024 on three banks of 60 rows, so 76 words form the tail
+    shelf = Shelf(list(range(0, 12)))
+    tailed = turbo(case, 1024, banks=3, rows=60)
+    case.set_layout(0, 0, tailed, shelf.place(tailed))
+
+    # Fillers of 39 and 100 bits, which empty systematic columns and thin parity columns
+    for index, (k, filler, banks) in enumerate([(40, 39, 4), (512, 100, 5)]):
+        layout = turbo(case, k, filler, banks=banks)
+        case.set_layout(0, 1 + index, layout, shelf.place(layout))
+
+    # rv 2 walks into the tail, rv 3 starts in it
+    case.set_descriptor(0, 0, case.descriptor(0, rv=2, e=1500))
+    case.set_descriptor(0, 1, case.descriptor(0, rv=3, e=3100))
+    case.set_descriptor(0, 2, case.descriptor(1, rv=0, e=200))
+    case.set_descriptor(0, 3, case.descriptor(2, rv=2, e=1200))
+
+    # A filler count past the whole block, as a bad table would hold, leaves
+    # only parity 2. The model's layout check refuses it, so build it directly.
+    base = turbo(case, 40, banks=4)
+    emptied = case.model.Layout("turbo", 1, 1, base.banks, base.rows, 0, 40, 0, base.words,
+                                0, 20000)
+    case.set_layout(0, 3, emptied, shelf.place(emptied))
+    case.set_descriptor(0, 4, case.descriptor(3, rv=2, e=100))
+    case.arm(0, 5)
+
+    # Blocks in turn on the turbo port
+    done = case.event()
+    for index in range(5):
+        case.run(case.make_block(0, index), signal_done=done if index == 4 else None)
+    case.wait("ahb", done)
+    case.finish()
+
+
+def slots_full(case):
+    """Nine small blocks on their own rows, the ninth waiting for one of eight slots"""
+    # One layout, moved by start_row
+    case.set_layout(1, 0, ldpc(case, 2, 2, qm=2, banks=7), spread(range(0, 7), 0))
+    for index in range(9):
+        case.set_descriptor(1, index, case.descriptor(0, rv=index % 4, start_row=index, e=100))
+    case.arm(1, 9)
+    done = case.event()
+    entered = case.event()
+
+    # Hold the LDPC decoder until eight blocks are in and the ninth has waited
+    case.wait("ldpc", entered)
+    case.delay("ldpc", 200)
+    blocks = [case.make_block(1, index) for index in range(9)]
+    for index, block in enumerate(blocks):
+        beats = -(-block.descriptor.e // 8)
+        case.send(block, signal_after=(beats - 1, entered) if index == 7 else None)
+
+    # Expect all nine in order
+    for index, block in enumerate(blocks):
+        after = (len(block.output) - 1, done) if index == 8 else None
+        case.expect(block, signal_after=after)
+    case.wait("ahb", done)
+    case.finish()
+
+
+def narrow_turbo(case):
+    """Turbo layouts on one and on two interleaved banks"""
+    geometries = [
+        # k, filler, banks, rv, e, physical banks
+        (40, 0, 1, 0, 132, [0, 6]),
+        (40, 8, 2, 1, 200, [1, 2, 7]),
+        (1056, 24, 1, 2, 2500, [3, 8]),
+        (512, 0, 2, 3, 1600, [4, 5, 9]),
+    ]
+
+    # Each layout on its own physical banks
+    for index, (k, filler, banks, rv, e, physical) in enumerate(geometries):
+        layout = turbo(case, k, filler, banks=banks)
+        case.set_layout(0, index, layout, Shelf(physical).place(layout))
+        case.set_descriptor(0, index, case.descriptor(index, rv=rv, e=e))
+    case.arm(0, len(geometries))
+    done = case.event()
+    for index in range(len(geometries)):
+        last = index == len(geometries) - 1
+        case.run(case.make_block(0, index), signal_done=done if last else None)
+    case.wait("ahb", done)
+    case.finish()
 
 
 def case_arming(case):
@@ -728,6 +864,41 @@ def case_arming(case):
     case.wait("ahb", done)
     case.finish()
     case.read(IRQ_STATUS, 0x3, 0x3)
+    descriptor_reads(case)
+
+
+def descriptor_reads(case):
+    """Descriptor reads of an armed parity while its small blocks fetch their descriptors"""
+    count = 64
+
+    # One small layout, each block on its own row
+    case.set_layout(1, 0, ldpc(case, 2, 2, qm=2, banks=7), spread(range(0, 7), 0))
+    for index in range(count):
+        case.set_descriptor(1, index, case.descriptor(0, rv=index % 4, start_row=index,
+                                                      e=96 + 8 * (index % 3)))
+    armed = case.event()
+    done = case.event()
+    case.signal("ahb", armed)
+    case.arm(1, count)
+
+    # Read a descriptor of the same parity on every access. Each block's
+    # descriptor fetch has a chance of about one in sixteen to meet one.
+    for step in range(150):
+        index = step % count
+        entry_value = case.model.descriptor_entry(case.descriptors[1][index])
+        if step % 2:
+            case.read(descriptor_address(1, index) + 4, entry_value >> 32, 0x1FFFF)
+        else:
+            case.read(descriptor_address(1, index), entry_value & 0xFFFFFFFF, 0x00FF033F)
+
+    # Small blocks back to back
+    for index in range(count):
+        block = case.make_block(1, index)
+        case.send(block, hold=armed if index == 0 else 0)
+        after = (len(block.output) - 1, done) if index == count - 1 else None
+        case.expect(block, signal_after=after)
+    case.wait("ahb", done)
+    case.finish()
 
 
 def case_core_reset(case):
@@ -951,6 +1122,31 @@ def case_stalls(case):
     case.arm(0, 2)
     case.run(case.make_block(0, 0), hold=rearmed)
     case.run(case.make_block(0, 1), signal_done=done)
+    case.wait("ahb", done)
+    case.finish()
+    one_bank_chain(case)
+
+
+def one_bank_chain(case):
+    """Blocks on one physical bank, each draining while the next one's input combines there"""
+    count = 40
+
+    # One bank of 50 rows a block, reused every five blocks
+    layout = ldpc(case, 2, 16, qm=8, banks=1)
+    case.set_layout(0, 0, layout, [(11, 0)])
+    places = 256 // layout.rows
+    for index in range(count):
+        case.set_descriptor(0, index, case.descriptor(0, rv=index % 4, e=1000,
+                                                      start_row=layout.rows * (index % places)))
+    case.arm(0, count)
+
+    # Gaps in the input let the drain in. A leave then sometimes meets its
+    # last clear still waiting for the bank, about once in eight blocks.
+    case.mode("dmp", 65)
+    case.mode("ldpc", 100)
+    done = case.event()
+    for index in range(count):
+        case.run(case.make_block(0, index), signal_done=done if index == count - 1 else None)
     case.wait("ahb", done)
     case.finish()
 
