@@ -263,8 +263,27 @@ Turbo buffer
 
 The turbo formatter reads a band of 16 rows at a time: 32 systematic words
 and 64 parity words, which it reorders through a band buffer of
-16 x 32 x 3 LLRs (12,288 bits of flip-flops). Parity 2 of a band's first
-column needs the last parity-2 value of the band before, which is kept.
+16 x 32 x 3 LLRs (12,288 bits of flip-flops). The buffer is six shift
+arrays of 16 x 16 LLRs, one for each stream and each half of the sub-block
+columns (0 to 15 and 16 to 31). An array shifts as a whole, up by one row
+or left by one column, and the output reads only its top row or its left
+column.
+
+A band in row mode leaves from the top row, and the shift after each row
+frees row 15. Into that row the formatter writes one column pair of the
+next band, columns c and c + 16 with their systematic, even and odd parity
+words. After 16 rows the next band stands transposed and leaves in column
+mode from the left column, while the band after it enters column 15. The
+modes alternate by band. The first band of a block fills the array before
+the first beat, and the formatter reads up to five words ahead of the
+array, so the next band is read while the current band drains.
+
+With ``turbo_ready`` held high, a K 6,144 block at five banks leaves in
+1,537 cycles for its 1,537 beats. At four banks with a tail of 192 rows,
+which runs at half rate, it takes 1,549 cycles.
+
+Parity 2 of a row's first column is the last parity-2 value of the row
+before, which the formatter keeps, also from one band to the next.
 
 HARQ prior and save
 ~~~~~~~~~~~~~~~~~~~

@@ -50,6 +50,9 @@ module rdm_turbo_out
   output logic [2:0]   leave_slot
 );
 
+  // Words read ahead of the band array
+  localparam int QUEUE_DEPTH = 5;
+
   // Storage word pointer, linear and as interleaved bank and row
   typedef struct packed {
     logic [11:0] word;
@@ -57,19 +60,36 @@ module rdm_turbo_out
     logic [8:0]  row;
   } pointer_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SETUP_IDLE,
     SETUP_SIZE,
     SETUP_DIVIDE,
+    SETUP_DOUBLE,
     SETUP_RUN
   } setup_t;
 
-  typedef enum logic [1:0] {
-    FILL_IDLE,
-    FILL_SYSTEMATIC,
-    FILL_EVEN,
-    FILL_ODD
+  // Words of one column pair, low half (columns 0-15) then high half
+  typedef enum logic [2:0] {
+    FILL_LOW_SYSTEMATIC,
+    FILL_LOW_EVEN,
+    FILL_LOW_ODD,
+    FILL_HIGH_SYSTEMATIC,
+    FILL_HIGH_EVEN,
+    FILL_HIGH_ODD
   } fill_t;
+
+  typedef enum logic [1:0] {
+    WORD_SYSTEMATIC,
+    WORD_EVEN,
+    WORD_ODD
+  } word_kind_t;
+
+  // Identity of a word read ahead
+  typedef struct packed {
+    logic       high;
+    word_kind_t kind;
+    logic       pair_end;
+  } word_tag_t;
 
   // Saturate a 9-bit sum to one LLR
   function automatic logic [7:0] saturate(input logic [8:0] sum);
@@ -89,18 +109,17 @@ module rdm_turbo_out
     return {value[0], value[1], value[2]};
   endfunction
 
-  // Step a pointer by size words, given as quotient and remainder by banks
-  function automatic pointer_t advance(input pointer_t from, input logic [4:0] size,
-                                       input logic [4:0] quotient, input logic [2:0] remainder,
+  // Add two pointers whose banks are below the bank count
+  function automatic pointer_t combine(input pointer_t first, input pointer_t second,
                                        input logic [2:0] banks);
     pointer_t   result;
     logic [3:0] bank_sum;
     logic       wrap;
-    bank_sum = {1'b0, from.bank} + {1'b0, remainder};
+    bank_sum = {1'b0, first.bank} + {1'b0, second.bank};
     wrap = bank_sum >= {1'b0, banks};
     result.bank = wrap ? bank_sum[2:0] - banks : bank_sum[2:0];
-    result.row = from.row + {4'd0, quotient} + {8'd0, wrap};
-    result.word = from.word + {7'd0, size};
+    result.row = first.row + second.row + {8'd0, wrap};
+    result.word = first.word + second.word;
     return result;
   endfunction
 
@@ -130,27 +149,44 @@ module rdm_turbo_out
   logic [4:0]   systematic_quotient;
   logic [4:0]   parity_remainder;
   logic [4:0]   parity_quotient;
+  logic [2:0]   double_count;
 
   // Fill walk
+  logic         fill_active;
   fill_t        fill_phase;
-  logic [4:0]   fill_column;
+  logic [3:0]   fill_pair;
   logic [3:0]   fill_band;
   logic         fill_odd;
   pointer_t     cursor;
-  pointer_t     systematic_start;
-  pointer_t     parity_start;
+  pointer_t     low_systematic;
+  pointer_t     high_systematic;
+  pointer_t     low_parity;
+  pointer_t     high_parity;
+  pointer_t     low_systematic_base;
+  pointer_t     high_systematic_base;
+  pointer_t     low_parity_base;
+  pointer_t     high_parity_base;
   logic         read_pending;
   read_t        read_request;
-  logic [3:0]   outstanding;
 
-  // Band writes
-  logic [6:0]   write_index;
-  logic         write_odd;
-  logic         stage_valid;
-  logic         stage_last;
-  logic [6:0]   stage_group;
-  logic [127:0] stage_data;
-  logic         buffer_full;
+  // Word queue
+  logic [2:0]   reserved;
+  logic [2:0]   held;
+  logic [2:0]   launch_slot;
+  logic [2:0]   arrive_slot;
+  logic [2:0]   head_slot;
+  word_tag_t [QUEUE_DEPTH-1:0] queue_tag;
+  logic [QUEUE_DEPTH-1:0][127:0] queue_word;
+  word_tag_t    head_tag;
+  logic [127:0] head_word;
+  logic         head_valid;
+
+  // Array write position
+  logic         write_open;
+  logic [3:0]   write_band;
+  logic [3:0]   write_pair;
+  logic         pair_done;
+  logic         filling;
 
   // Held prior beat
   logic         prior_full;
@@ -165,29 +201,10 @@ module rdm_turbo_out
   logic [2:0]   drain_group;
   logic         drain_first;
   logic [14:0]  filler_left;
+  logic [7:0]   previous_parity2;
 
-  // Row register
-  logic [31:0][7:0] row_systematic;
-  logic [31:0][7:0] row_parity1;
-  logic [31:0][7:0] row_parity2;
-  logic [7:0]       previous_parity2;
-
-  // Buffer row read
-  logic [31:0][7:0] buffer_systematic;
-  logic [31:0][7:0] buffer_parity1;
-  logic [31:0][7:0] buffer_parity2;
-
-  // Select stage
-  logic         select_valid;
-  logic [2:0]   select_group;
-  logic [3:0]   select_filler;
-  logic         select_previous;
-  logic [95:0]  select_prior;
-  logic [7:0]   select_tag;
-  logic [2:0]   select_slot;
-  logic         select_save;
-  logic         select_first;
-  logic         select_last;
+  // Array edge, by half, stream and column within the half
+  logic [1:0][2:0][15:0][7:0] edge_value;
 
   // Add stage
   logic         add_valid;
@@ -231,25 +248,29 @@ module rdm_turbo_out
                       + (bank_count[1] ? {2'd0, row_count, 1'b0} : 12'd0)
                       + (bank_count[2] ? {1'd0, row_count, 2'b0} : 12'd0);
 
-  // Step sizes of one and two words
-  logic [4:0] one_quotient;
-  logic [2:0] one_remainder;
-  logic [4:0] two_quotient;
-  logic [2:0] two_remainder;
+  // Step pointers of one column and of one and two words
+  pointer_t systematic_step;
+  pointer_t parity_step;
+  pointer_t one_step;
+  pointer_t two_step;
 
-  assign one_quotient = (bank_count == 3'd1) ? 5'd1 : 5'd0;
-  assign one_remainder = (bank_count == 3'd1) ? 3'd0 : 3'd1;
-  assign two_quotient = (bank_count == 3'd1) ? 5'd2 : ((bank_count == 3'd2) ? 5'd1 : 5'd0);
-  assign two_remainder = (bank_count <= 3'd2) ? 3'd0 : 3'd2;
+  assign systematic_step = '{word: {7'd0, systematic_size}, bank: systematic_remainder[2:0],
+                             row: {4'd0, systematic_quotient}};
+  assign parity_step = '{word: {7'd0, parity_words}, bank: parity_remainder[2:0],
+                         row: {4'd0, parity_quotient}};
+  assign one_step = '{word: 12'd1, bank: (bank_count == 3'd1) ? 3'd0 : 3'd1,
+                      row: (bank_count == 3'd1) ? 9'd1 : 9'd0};
+  assign two_step = '{word: 12'd2, bank: (bank_count <= 3'd2) ? 3'd0 : 3'd2,
+                      row: (bank_count == 3'd1) ? 9'd2 : ((bank_count == 3'd2) ? 9'd1 : 9'd0)};
 
   // Run the block setup
   logic division_done;
-  logic start_fill;
-  logic [3:0] start_band;
+  logic setup_done;
   logic issue;
   logic beat_last;
 
   assign division_done = (systematic_remainder < {2'd0, bank_count}) && (parity_remainder < {2'd0, bank_count});
+  assign setup_done = (setup_state == SETUP_DOUBLE) && (double_count == 3'd5);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -266,6 +287,11 @@ module rdm_turbo_out
         end
         SETUP_DIVIDE: begin
           if (division_done) begin
+            setup_state <= SETUP_DOUBLE;
+          end
+        end
+        SETUP_DOUBLE: begin
+          if (setup_done) begin
             setup_state <= SETUP_RUN;
           end
         end
@@ -320,64 +346,133 @@ module rdm_turbo_out
     end
   end
 
-  // Walk the band's words: 32 systematic, 32 even and 32 odd parity
-  logic launch;
-  logic phase_end;
-  logic [4:0] step_size;
-  logic [4:0] step_quotient;
-  logic [2:0] step_remainder;
+  // Count the doubling steps
+  always_ff @(posedge clk) begin
+    if (setup_state == SETUP_DOUBLE) begin
+      double_count <= double_count + 3'd1;
+    end else begin
+      double_count <= '0;
+    end
+  end
+
+  // Walk the band by column pairs: systematic, even and odd parity words
+  // of column c, then of column c + 16. Pair c enters the free array edge
+  // as the c-th of the band's 16 pairs, so that column c ends at edge
+  // position c of each half.
+  logic     launch;
+  logic     pair_end;
+  logic     band_end;
+  logic     block_end;
+  logic     systematic_phase;
   pointer_t stepped;
+  pointer_t odd_pointer;
+  pointer_t next_low_systematic_base;
+  pointer_t next_high_systematic_base;
+  pointer_t next_low_parity_base;
+  pointer_t next_high_parity_base;
+  pointer_t high_systematic_operand;
+  pointer_t high_parity_operand;
 
-  assign launch = (fill_phase != FILL_IDLE) && (outstanding != 4'd8) && (!read_pending || read_ready) && !reset;
-  assign phase_end = fill_column == 5'd31;
-  assign step_size = (fill_phase == FILL_SYSTEMATIC) ? systematic_size : parity_words;
-  assign step_quotient = (fill_phase == FILL_SYSTEMATIC) ? systematic_quotient : parity_quotient;
-  assign step_remainder = (fill_phase == FILL_SYSTEMATIC) ? systematic_remainder[2:0] : parity_remainder[2:0];
-  assign stepped = advance(cursor, step_size, step_quotient, step_remainder, bank_count);
+  assign launch = fill_active && (reserved != 3'(QUEUE_DEPTH)) && (!read_pending || read_ready) && !reset;
+  assign pair_end = (fill_phase == FILL_HIGH_ODD) || ((fill_phase == FILL_HIGH_EVEN) && !fill_odd);
+  assign band_end = pair_end && (fill_pair == 4'd15);
+  assign block_end = band_end && (fill_band + 4'd1 == band_count);
+  assign systematic_phase = (fill_phase == FILL_LOW_SYSTEMATIC) || (fill_phase == FILL_HIGH_SYSTEMATIC);
+  assign stepped = combine(cursor, systematic_phase ? systematic_step : parity_step, bank_count);
+  assign odd_pointer = combine(cursor, one_step, bank_count);
 
+  // Step the band starts, or double the high-half starts during setup
+  assign high_systematic_operand = (setup_state == SETUP_DOUBLE) ? high_systematic_base : one_step;
+  assign high_parity_operand = (setup_state != SETUP_DOUBLE) ? two_step
+                             : ((double_count == 3'd5) ? low_parity_base : high_parity_base);
+  assign next_low_systematic_base = combine(low_systematic_base, one_step, bank_count);
+  assign next_high_systematic_base = combine(high_systematic_base, high_systematic_operand, bank_count);
+  assign next_low_parity_base = combine(low_parity_base, two_step, bank_count);
+  assign next_high_parity_base = combine(high_parity_base, high_parity_operand, bank_count);
+
+  // Find the half offsets 16 Rw and 16 Pw and the parity start 32 Rw
+  always_ff @(posedge clk) begin
+    if ((setup_state == SETUP_DIVIDE) && division_done) begin
+      high_systematic_base <= systematic_step;
+      high_parity_base <= parity_step;
+    end else if (setup_state == SETUP_DOUBLE) begin
+      if (double_count < 3'd4) begin
+        high_systematic_base <= next_high_systematic_base;
+        high_parity_base <= next_high_parity_base;
+      end else if (double_count == 3'd4) begin
+        low_parity_base <= next_high_systematic_base;
+      end else begin
+        high_parity_base <= next_high_parity_base;
+        low_systematic_base <= '0;
+      end
+    end else if (launch && band_end) begin
+      low_systematic_base <= next_low_systematic_base;
+      high_systematic_base <= next_high_systematic_base;
+      low_parity_base <= next_low_parity_base;
+      high_parity_base <= next_high_parity_base;
+    end
+  end
+
+  // Launch the reads and step the pointers
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_phase <= FILL_IDLE;
-    end else if (start_fill) begin
-      fill_phase <= FILL_SYSTEMATIC;
-      fill_column <= '0;
-      fill_band <= start_band;
-      fill_odd <= {start_band, 1'b1} < parity_words;
-      cursor <= (start_band == 4'd0) ? '0 : systematic_start;
-      if (start_band == 4'd0) begin
-        systematic_start <= '0;
-      end
+      fill_active <= 1'b0;
+    end else if (setup_done) begin
+      fill_active <= 1'b1;
+      fill_phase <= FILL_LOW_SYSTEMATIC;
+      fill_pair <= '0;
+      fill_band <= '0;
+      fill_odd <= parity_words > 5'd1;
+      cursor <= '0;
+      low_systematic <= '0;
+      high_systematic <= high_systematic_base;
+      low_parity <= low_parity_base;
+      high_parity <= next_high_parity_base;
     end else if (launch) begin
-      fill_column <= fill_column + 5'd1;
-      if (!phase_end) begin
-        cursor <= stepped;
-      end else begin
-        case (fill_phase)
-          FILL_SYSTEMATIC: begin
-            if (fill_band == 4'd0) begin
-              parity_start <= stepped;
-              cursor <= stepped;
-            end else begin
-              cursor <= parity_start;
-            end
-            systematic_start <= advance(fill_band == 4'd0 ? '0 : systematic_start, 5'd1,
-                                        one_quotient, one_remainder, bank_count);
-            fill_phase <= FILL_EVEN;
-          end
-          FILL_EVEN: begin
-            cursor <= advance(parity_start, 5'd1, one_quotient, one_remainder, bank_count);
-            if (fill_odd) begin
-              fill_phase <= FILL_ODD;
-            end else begin
-              parity_start <= advance(parity_start, 5'd2, two_quotient, two_remainder, bank_count);
-              fill_phase <= FILL_IDLE;
-            end
-          end
-          default: begin
-            parity_start <= advance(parity_start, 5'd2, two_quotient, two_remainder, bank_count);
-            fill_phase <= FILL_IDLE;
-          end
-        endcase
+      case (fill_phase)
+        FILL_LOW_SYSTEMATIC: begin
+          low_systematic <= stepped;
+          cursor <= low_parity;
+          fill_phase <= FILL_LOW_EVEN;
+        end
+        FILL_LOW_EVEN: begin
+          low_parity <= stepped;
+          cursor <= fill_odd ? odd_pointer : high_systematic;
+          fill_phase <= fill_odd ? FILL_LOW_ODD : FILL_HIGH_SYSTEMATIC;
+        end
+        FILL_LOW_ODD: begin
+          cursor <= high_systematic;
+          fill_phase <= FILL_HIGH_SYSTEMATIC;
+        end
+        FILL_HIGH_SYSTEMATIC: begin
+          high_systematic <= stepped;
+          cursor <= high_parity;
+          fill_phase <= FILL_HIGH_EVEN;
+        end
+        FILL_HIGH_EVEN: begin
+          high_parity <= stepped;
+          cursor <= fill_odd ? odd_pointer : low_systematic;
+          fill_phase <= fill_odd ? FILL_HIGH_ODD : FILL_LOW_SYSTEMATIC;
+        end
+        default: begin
+          cursor <= low_systematic;
+          fill_phase <= FILL_LOW_SYSTEMATIC;
+        end
+      endcase
+      if (pair_end) begin
+        fill_pair <= fill_pair + 4'd1;
+      end
+      if (band_end) begin
+        fill_band <= fill_band + 4'd1;
+        fill_odd <= {fill_band + 4'd1, 1'b1} < parity_words;
+        cursor <= next_low_systematic_base;
+        low_systematic <= next_low_systematic_base;
+        high_systematic <= next_high_systematic_base;
+        low_parity <= next_low_parity_base;
+        high_parity <= next_high_parity_base;
+      end
+      if (block_end) begin
+        fill_active <= 1'b0;
       end
     end
   end
@@ -409,120 +504,338 @@ module rdm_turbo_out
   assign read_valid = read_pending && !reset;
   assign read = read_request;
 
-  // Count reads in flight
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      outstanding <= '0;
-    end else begin
-      outstanding <= outstanding + {3'd0, launch} - {3'd0, read_data_valid};
-    end
-  end
+  // Queue the returned words in launch order. A launch reserves its
+  // entry, so a word never arrives at a full queue.
+  logic write_now;
+  logic shift_now;
+  logic beat_seven;
 
-  // Stage returned words with their band buffer group
+  function automatic logic [2:0] next_slot(input logic [2:0] value);
+    return (value == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : value + 3'd1;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_index <= '0;
-      stage_valid <= 1'b0;
-      stage_last <= 1'b0;
+      reserved <= '0;
+      held <= '0;
+      launch_slot <= '0;
+      arrive_slot <= '0;
+      head_slot <= '0;
     end else begin
-      stage_valid <= read_data_valid;
-      stage_last <= read_data_valid && (write_index == (write_odd ? 7'd95 : 7'd63));
+      reserved <= reserved + {2'd0, launch} - {2'd0, write_now};
+      held <= held + {2'd0, read_data_valid} - {2'd0, write_now};
+      if (launch) begin
+        launch_slot <= next_slot(launch_slot);
+      end
       if (read_data_valid) begin
-        write_index <= (write_index == (write_odd ? 7'd95 : 7'd63)) ? 7'd0 : write_index + 7'd1;
+        arrive_slot <= next_slot(arrive_slot);
+      end
+      if (write_now) begin
+        head_slot <= next_slot(head_slot);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_fill) begin
-      write_odd <= {start_band, 1'b1} < parity_words;
+    if (launch) begin
+      queue_tag[launch_slot].high <= fill_phase >= FILL_HIGH_SYSTEMATIC;
+      queue_tag[launch_slot].kind <= systematic_phase ? WORD_SYSTEMATIC
+                                   : (((fill_phase == FILL_LOW_EVEN) || (fill_phase == FILL_HIGH_EVEN)) ? WORD_EVEN : WORD_ODD);
+      queue_tag[launch_slot].pair_end <= pair_end;
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_entry
+    logic         entry_clock;
+    logic [127:0] entry_word;
+
+    rdm_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (read_data_valid && (arrive_slot == 3'(entry))),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_word <= read_data;
+    end
+
+    assign queue_word[entry] = entry_word;
+  end
+
+  assign head_valid = held != 3'd0;
+  assign head_tag = queue_tag[head_slot];
+  assign head_word = queue_word[head_slot];
+
+  // Write the head word into the free array edge. The edge holds the
+  // current column pair until the array shifts, and a word of the next
+  // pair may load at the shift itself.
+  assign write_now = head_valid && write_open && (!pair_done || shift_now);
+
+  // Track the open column pair of the array. A block first fills 15
+  // pairs without reading, and its first row then reads while pair 15
+  // loads, like every first row of a band.
+  logic       next_write_open;
+  logic [3:0] next_write_band;
+  logic [3:0] next_write_pair;
+  logic       next_pair_done;
+  logic       next_filling;
+
+  always_comb begin
+    next_write_open = write_open;
+    next_write_band = write_band;
+    next_write_pair = write_pair;
+    next_pair_done = pair_done;
+    next_filling = filling;
+    if (setup_done) begin
+      next_write_open = 1'b1;
+      next_write_band = '0;
+      next_write_pair = '0;
+      next_pair_done = 1'b0;
+      next_filling = 1'b1;
+    end else if (shift_now && write_open) begin
+      // Close the pair and open the next
+      next_write_pair = write_pair + 4'd1;
+      next_pair_done = 1'b0;
+      if (write_pair == 4'd15) begin
+        next_write_band = write_band + 4'd1;
+        next_write_open = write_band + 4'd1 != band_count;
+      end
+      if (write_pair == 4'd14) begin
+        next_filling = 1'b0;
+      end
+    end else if (write_now && head_tag.pair_end) begin
+      next_pair_done = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      stage_data <= read_data;
-      stage_group <= write_index;
+    if (reset) begin
+      write_open <= 1'b0;
+      pair_done <= 1'b0;
+      filling <= 1'b0;
+    end else begin
+      write_open <= next_write_open;
+      pair_done <= next_pair_done;
+      filling <= next_filling;
+    end
+    write_band <= next_write_band;
+    write_pair <= next_write_pair;
+  end
+
+  // Choose the shift direction and each edge's input. Band 0 loads row
+  // by row and is read column by column, and the modes alternate by band.
+  // The edge of the open pair takes the head word and, once the pair is
+  // complete, follows the shift.
+  logic shift_up;
+  logic shift_left;
+  logic row_follow;
+  logic row_load;
+  logic column_follow;
+  logic column_load;
+  logic next_shift_up;
+  logic next_pair_closed;
+  logic column_mode;
+  logic load_rows;
+  logic pair_closed;
+
+  assign column_mode = !drain_row[4];
+  assign load_rows = !(write_band[0] ^ (pair_done && (write_pair == 4'd15)));
+  assign pair_closed = pair_done || !write_open;
+  assign next_pair_closed = next_pair_done || !next_write_open;
+
+  always_comb begin
+    next_shift_up = shift_up;
+    if (setup_done) begin
+      next_shift_up = 1'b1;
+    end else if (filling && shift_now && (write_pair == 4'd14)) begin
+      next_shift_up = 1'b0;
+    end else if (issue && beat_seven) begin
+      next_shift_up = drain_row[4] ^ (drain_row[3:0] == 4'd15);
     end
   end
 
-  // Hold the band in gated flip-flops, one gate per word
-  for (genvar column = 0; column < 32; column++) begin : band_column
-    logic             systematic_clock;
-    logic             even_clock;
-    logic             odd_clock;
-    logic [15:0][7:0] systematic;
-    logic [7:0][7:0]  parity1_even;
-    logic [7:0][7:0]  parity2_even;
-    logic [7:0][7:0]  parity1_odd;
-    logic [7:0][7:0]  parity2_odd;
-    logic [2:0]       part;
-
-    rdm_clock_gate systematic_gate (
-      .clk        (clk),
-      .enable     (stage_valid && (stage_group == 7'(column))),
-      .test_enable(test_enable),
-      .gated_clk  (systematic_clock)
-    );
-
-    rdm_clock_gate even_gate (
-      .clk        (clk),
-      .enable     (stage_valid && (stage_group == 7'(32 + column))),
-      .test_enable(test_enable),
-      .gated_clk  (even_clock)
-    );
-
-    rdm_clock_gate odd_gate (
-      .clk        (clk),
-      .enable     (stage_valid && (stage_group == 7'(64 + column))),
-      .test_enable(test_enable),
-      .gated_clk  (odd_clock)
-    );
-
-    always_ff @(posedge systematic_clock) begin
-      systematic <= stage_data;
+  // Hold each cell input select in two flip-flops. Two separate selects,
+  // rather than one and its inverse, let each cell's input map to a
+  // single AND-OR gate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      shift_up <= 1'b1;
+      shift_left <= 1'b0;
+      row_follow <= 1'b0;
+      row_load <= 1'b1;
+      column_follow <= 1'b1;
+      column_load <= 1'b0;
+    end else begin
+      shift_up <= next_shift_up;
+      shift_left <= !next_shift_up;
+      row_follow <= !next_shift_up && next_pair_closed;
+      row_load <= next_shift_up || !next_pair_closed;
+      column_follow <= next_shift_up && next_pair_closed;
+      column_load <= !next_shift_up || !next_pair_closed;
     end
-
-    // Split parity lanes, even lanes parity 1 and odd lanes parity 2
-    always_ff @(posedge even_clock) begin
-      for (int row = 0; row < 8; row++) begin
-        parity1_even[row] <= stage_data[16*row +: 8];
-        parity2_even[row] <= stage_data[16*row + 8 +: 8];
-      end
-    end
-
-    always_ff @(posedge odd_clock) begin
-      for (int row = 0; row < 8; row++) begin
-        parity1_odd[row] <= stage_data[16*row +: 8];
-        parity2_odd[row] <= stage_data[16*row + 8 +: 8];
-      end
-    end
-
-    // Select the drained row
-    assign part = drain_row[2:0];
-    assign buffer_systematic[column] = systematic[drain_row[3:0]];
-    assign buffer_parity1[column] = drain_row[3] ? parity1_odd[part] : parity1_even[part];
-    assign buffer_parity2[column] = drain_row[3] ? parity2_odd[part] : parity2_even[part];
   end
 
-  // Issue a beat of four triplets
-  logic loads_row;
-  logic band_last_row;
+  // Hold the band in six shift arrays of 16 x 16 LLRs, one per half and
+  // stream. Physical row 15 and column 15 are the free edges, row 0 and
+  // column 0 the read edges.
+  for (genvar half = 0; half < 2; half++) begin : band_half
+    for (genvar stream = 0; stream < 3; stream++) begin : band_stream
+      localparam word_kind_t LOW_KIND = (stream == 0) ? WORD_SYSTEMATIC : WORD_EVEN;
+      localparam word_kind_t HIGH_KIND = (stream == 0) ? WORD_SYSTEMATIC : WORD_ODD;
+
+      logic [15:0][7:0]       bus;
+      logic                   low_load;
+      logic                   high_load;
+      logic                   inner_clock;
+      logic                   bottom_low_clock;
+      logic                   bottom_high_clock;
+      logic                   right_low_clock;
+      logic                   right_high_clock;
+      logic                   corner_clock;
+      logic [14:0][14:0][7:0] inner;
+      logic [7:0][7:0]        bottom_low;
+      logic [6:0][7:0]        bottom_high;
+      logic [7:0][7:0]        right_low;
+      logic [6:0][7:0]        right_high;
+      logic [7:0]             corner;
+      logic [15:0][15:0][7:0] grid;
+
+      // Spread the head word over the edge, parity 1 in even lanes
+      for (genvar lane = 0; lane < 16; lane++) begin : spread
+        if (stream == 0) begin : systematic
+          assign bus[lane] = head_word[8*lane +: 8];
+        end else begin : parity
+          assign bus[lane] = head_word[16*(lane % 8) + 8*(stream - 1) +: 8];
+        end
+      end
+
+      assign low_load = write_now && (head_tag.high == 1'(half)) && (head_tag.kind == LOW_KIND);
+      assign high_load = write_now && (head_tag.high == 1'(half)) && (head_tag.kind == HIGH_KIND);
+
+      rdm_clock_gate inner_gate (
+        .clk        (clk),
+        .enable     (shift_now),
+        .test_enable(test_enable),
+        .gated_clk  (inner_clock)
+      );
+
+      rdm_clock_gate bottom_low_gate (
+        .clk        (clk),
+        .enable     (shift_now || (low_load && load_rows)),
+        .test_enable(test_enable),
+        .gated_clk  (bottom_low_clock)
+      );
+
+      rdm_clock_gate bottom_high_gate (
+        .clk        (clk),
+        .enable     (shift_now || (high_load && load_rows)),
+        .test_enable(test_enable),
+        .gated_clk  (bottom_high_clock)
+      );
+
+      rdm_clock_gate right_low_gate (
+        .clk        (clk),
+        .enable     (shift_now || (low_load && !load_rows)),
+        .test_enable(test_enable),
+        .gated_clk  (right_low_clock)
+      );
+
+      rdm_clock_gate right_high_gate (
+        .clk        (clk),
+        .enable     (shift_now || (high_load && !load_rows)),
+        .test_enable(test_enable),
+        .gated_clk  (right_high_clock)
+      );
+
+      rdm_clock_gate corner_gate (
+        .clk        (clk),
+        .enable     (shift_now || high_load),
+        .test_enable(test_enable),
+        .gated_clk  (corner_clock)
+      );
+
+      // Assemble the array view
+      always_comb begin
+        for (int row = 0; row < 15; row++) begin
+          for (int column = 0; column < 15; column++) begin
+            grid[row][column] = inner[row][column];
+          end
+        end
+        for (int position = 0; position < 8; position++) begin
+          grid[15][position] = bottom_low[position];
+          grid[position][15] = right_low[position];
+        end
+        for (int position = 8; position < 15; position++) begin
+          grid[15][position] = bottom_high[position - 8];
+          grid[position][15] = right_high[position - 8];
+        end
+        grid[15][15] = corner;
+      end
+
+      // Shift the inner cells up or left
+      always_ff @(posedge inner_clock) begin
+        for (int row = 0; row < 15; row++) begin
+          for (int column = 0; column < 15; column++) begin
+            inner[row][column] <= ({8{shift_up}} & grid[row + 1][column])
+                                | ({8{shift_left}} & grid[row][column + 1]);
+          end
+        end
+      end
+
+      // Shift or load row 15
+      always_ff @(posedge bottom_low_clock) begin
+        for (int column = 0; column < 8; column++) begin
+          bottom_low[column] <= ({8{row_follow}} & grid[15][column + 1]) | ({8{row_load}} & bus[column]);
+        end
+      end
+
+      always_ff @(posedge bottom_high_clock) begin
+        for (int column = 8; column < 15; column++) begin
+          bottom_high[column - 8] <= ({8{row_follow}} & grid[15][column + 1]) | ({8{row_load}} & bus[column]);
+        end
+      end
+
+      // Shift or load column 15
+      always_ff @(posedge right_low_clock) begin
+        for (int row = 0; row < 8; row++) begin
+          right_low[row] <= ({8{column_follow}} & grid[row + 1][15]) | ({8{column_load}} & bus[row]);
+        end
+      end
+
+      always_ff @(posedge right_high_clock) begin
+        for (int row = 8; row < 15; row++) begin
+          right_high[row - 8] <= ({8{column_follow}} & grid[row + 1][15]) | ({8{column_load}} & bus[row]);
+        end
+      end
+
+      // Load the corner, free after either shift
+      always_ff @(posedge corner_clock) begin
+        corner <= bus[15];
+      end
+
+      // Read the edge, row 0 or column 0
+      for (genvar position = 0; position < 16; position++) begin : read_edge
+        assign edge_value[half][stream][position] = column_mode ? grid[position][0] : grid[0][position];
+      end
+    end
+  end
+
+  // Issue a beat of four triplets. The last beat of a row reads edge
+  // position 15 and shifts the array, so it waits for the open pair.
   logic stall;
   logic can_issue;
-  logic release_band;
 
-  assign loads_row = (drain_group == 3'd0) || drain_first;
-  assign band_last_row = (drain_row[3:0] == 4'd15) || (drain_row == row_total - 8'd1);
-  assign beat_last = (drain_row == row_total - 8'd1) && (drain_group == 3'd7);
+  assign beat_seven = drain_group == 3'd7;
+  assign beat_last = (drain_row == row_total - 8'd1) && beat_seven;
   assign stall = skid_valid;
-  assign can_issue = draining && !stall && (!loads_row || buffer_full) && !reset;
+  assign can_issue = draining && !filling && !stall && (!beat_seven || pair_closed) && !reset;
   assign issue = can_issue && (!with_prior || prior_full);
-  assign release_band = issue && loads_row && band_last_row;
+  assign shift_now = (issue && beat_seven) || (filling && pair_done);
 
   // Hold one prior beat ahead of the beat that uses it
   // The beat waits for the held prior, not for prior_valid, so that the
-  // late load port input never reaches the row register enables.
+  // late load port input never reaches the issue logic.
   logic prior_accept;
 
   assign prior_take = prior_more && (!prior_full || can_issue) && !reset;
@@ -560,26 +873,11 @@ module rdm_turbo_out
     end
   end
 
-  // Start the first band, then each next band once its buffer is free
-  assign start_fill = ((setup_state == SETUP_DIVIDE) && division_done)
-                   || (release_band && ({4'd0, drain_row[7:4]} + 8'd1 < {4'd0, band_count}));
-  assign start_band = (setup_state == SETUP_DIVIDE) ? 4'd0 : drain_row[7:4] + 4'd1;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_full <= 1'b0;
-    end else if (release_band) begin
-      buffer_full <= 1'b0;
-    end else if (stage_valid && stage_last) begin
-      buffer_full <= 1'b1;
-    end
-  end
-
   // Walk rows and groups of four columns in decoder order
   always_ff @(posedge clk) begin
     if (reset) begin
       draining <= 1'b0;
-    end else if ((setup_state == SETUP_DIVIDE) && division_done) begin
+    end else if (setup_done) begin
       draining <= 1'b1;
       drain_row <= '0;
       drain_group <= first_group;
@@ -588,7 +886,7 @@ module rdm_turbo_out
     end else if (issue) begin
       drain_first <= 1'b0;
       filler_left <= (filler_left > 15'd4) ? filler_left - 15'd4 : 15'd0;
-      if (drain_group == 3'd7) begin
+      if (beat_seven) begin
         drain_row <= drain_row + 8'd1;
       end
       drain_group <= drain_group + 3'd1;
@@ -598,66 +896,53 @@ module rdm_turbo_out
     end
   end
 
-  // Load the row register, keeping the last parity 2 of the row before
+  // Check the selects against the fill state and the band
   always_ff @(posedge clk) begin
-    if (issue && loads_row) begin
-      row_systematic <= buffer_systematic;
-      row_parity1 <= buffer_parity1;
-      row_parity2 <= buffer_parity2;
-      previous_parity2 <= row_parity2[31];
+    if (!reset && draining) begin
+      assert (shift_up == (filling || drain_row[4]));
+      assert (shift_left == !shift_up);
+      assert (row_follow == (!shift_up && pair_closed));
+      assert (row_load == !row_follow);
+      assert (column_follow == (shift_up && pair_closed));
+      assert (column_load == !column_follow);
     end
   end
 
+  // Keep the last parity 2 of the row for the next row's first triplet
   always_ff @(posedge clk) begin
-    if (reset) begin
-      select_valid <= 1'b0;
-    end else if (!stall) begin
-      select_valid <= issue;
+    if (issue && beat_seven) begin
+      previous_parity2 <= edge_value[1][2][15];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      select_group <= drain_group;
-      select_previous <= drain_group == 3'd0;
-      select_prior <= with_prior ? prior_hold : 96'd0;
-      select_tag <= tag;
-      select_slot <= slot;
-      select_save <= with_save;
-      select_first <= drain_first;
-      select_last <= beat_last;
-      for (int triplet = 0; triplet < 4; triplet++) begin
-        select_filler[triplet] <= filler_left > 15'(triplet);
-      end
-    end
-  end
-
-  // Pick the four columns of the beat, filler at +127
-  // Column of triplet t in group a is P^-1(4a + t), which is the 5-bit
-  // reversal of 4a + t, so each triplet picks from eight fixed columns.
+  // Pick the four columns of the beat from the edge, filler at +127
+  // Column of triplet t in group a is P^-1(4a + t), the 5-bit reversal of
+  // 4a + t: half t[0], position {t[1], reverse of a}. Each triplet
+  // therefore picks from eight fixed edge positions.
   logic [95:0] selected;
 
   always_comb begin
     for (int triplet = 0; triplet < 4; triplet++) begin
-      logic [4:0] column;
-      logic [4:0] parity2_column;
+      logic [3:0] position;
+      logic [3:0] parity2_position;
       logic [1:0] triplet_bits;
       logic [1:0] previous_bits;
+      logic       filler;
+      logic [7:0] parity2;
       triplet_bits = 2'(triplet);
       previous_bits = 2'(triplet - 1);
-      column = {triplet_bits[0], triplet_bits[1], reverse3(select_group)};
+      filler = filler_left > 15'(triplet);
+      position = {triplet_bits[1], reverse3(drain_group)};
       if (triplet == 0) begin
-        parity2_column = {2'b11, reverse3(select_group - 3'd1)};
+        parity2_position = {1'b1, reverse3(drain_group - 3'd1)};
+        parity2 = (drain_group == 3'd0) ? previous_parity2 : edge_value[1][2][parity2_position];
       end else begin
-        parity2_column = {previous_bits[0], previous_bits[1], reverse3(select_group)};
+        parity2_position = {previous_bits[1], reverse3(drain_group)};
+        parity2 = edge_value[previous_bits[0]][2][parity2_position];
       end
-      selected[24*triplet +: 8] = select_filler[triplet] ? 8'd127 : row_systematic[column];
-      selected[24*triplet + 8 +: 8] = select_filler[triplet] ? 8'd127 : row_parity1[column];
-      if ((triplet == 0) && select_previous) begin
-        selected[24*triplet + 16 +: 8] = previous_parity2;
-      end else begin
-        selected[24*triplet + 16 +: 8] = row_parity2[parity2_column];
-      end
+      selected[24*triplet +: 8] = filler ? 8'd127 : edge_value[triplet_bits[0]][0][position];
+      selected[24*triplet + 8 +: 8] = filler ? 8'd127 : edge_value[triplet_bits[0]][1][position];
+      selected[24*triplet + 16 +: 8] = parity2;
     end
   end
 
@@ -665,19 +950,19 @@ module rdm_turbo_out
     if (reset) begin
       add_valid <= 1'b0;
     end else if (!stall) begin
-      add_valid <= select_valid;
+      add_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && select_valid) begin
+    if (issue) begin
       add_llr <= selected;
-      add_prior <= select_prior;
-      add_tag <= select_tag;
-      add_slot <= select_slot;
-      add_save <= select_save;
-      add_first <= select_first;
-      add_last <= select_last;
+      add_prior <= with_prior ? prior_hold : 96'd0;
+      add_tag <= tag;
+      add_slot <= slot;
+      add_save <= with_save;
+      add_first <= drain_first;
+      add_last <= beat_last;
     end
   end
 
