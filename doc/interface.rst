@@ -139,6 +139,9 @@ transfer gets the two-cycle ERROR response when:
 - the core is in reset when the transfer reaches the crossing, or while it
   waits there.
 
+``ahb_hrdata`` keeps the data of the last completed read until the next
+transfer's address phase is taken, or until the fabric reset acts.
+
 Register map
 ~~~~~~~~~~~~
 

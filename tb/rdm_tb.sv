@@ -267,6 +267,10 @@ module rdm_tb;
   bit      core_plan_now;
   int      core_plan_starts;
 
+  // Read data held between transfers
+  bit           hrdata_hold;
+  logic [31:0]  hrdata_held;
+
   // Names for reports
   function automatic string sink_name(int sink);
     case (sink)
@@ -414,6 +418,17 @@ module rdm_tb;
     sampled_hresp     = ahb_hresp;
     sampled_hrdata    = ahb_hrdata;
     sampled_irq       = ahb_irq;
+  end
+
+  // Check that the read data holds between transfers. The slave loads
+  // ahb_hrdata only for a transfer, so it keeps the last one's data until
+  // the next address phase is taken or the fabric reset acts.
+  always @(negedge hclk) begin
+    if (hrdata_hold && ahb_hrdata !== hrdata_held) begin
+      fail($sformatf("bus: ahb_hrdata changed from %h to %h between transfers", hrdata_held,
+                     ahb_hrdata));
+      hrdata_hold = 1'b0;
+    end
   end
 
   // Random demapper and load payloads while idle
@@ -804,6 +819,7 @@ module rdm_tb;
         fabric_countdown--;
       if (fabric_countdown == 0) begin
         ahb_hresetn <= 1'b0;
+        hrdata_hold = 1'b0;
         fabric_pending = 1'b0;
         fabric_active = 1'b1;
         fabric_left = fabric_length;
@@ -840,6 +856,7 @@ module rdm_tb;
     ahb_hwrite <= write;
     ahb_hsize  <= size;
     hclk_edge();
+    hrdata_hold = 1'b0;
 
     // Data phase
     bus_idle();
@@ -856,6 +873,8 @@ module rdm_tb;
         rdata = sampled_hrdata;
         if (sampled_hresp && !error_seen)
           fail($sformatf("bus: ERROR at %h without its first cycle", address));
+        hrdata_held = sampled_hrdata;
+        hrdata_hold = 1'b1;
         break;
       end
       error_seen = sampled_hresp;
@@ -1136,6 +1155,8 @@ module rdm_tb;
     core_plan_length = 0;
     core_plan_now = 1'b0;
     core_plan_starts = 0;
+    hrdata_hold = 1'b0;
+    hrdata_held = '0;
     for (int i = 0; i < 256; i++) begin
       event_set[i] = 1'b0;
       event_cycle[i] = 0;

@@ -48,6 +48,10 @@ IRQ_ENABLE = 0x000C
 ID_VALUE = 0x52444D01
 NO_RESET = 0xFFFF
 
+# Listed bits of LAYOUT words 0 to 3 and of PARTITION, the rest read zero
+LAYOUT_BITS = (0x01FF07F3, 0x1FFF01FF, 0x0FFF7FFF, 0x7FFF7FFF)
+PARTITION_BITS = 0xFF0FFF0F
+
 STREAMS = ["ahb", "dmp", "prior", "ldpc", "turbo", "save"]
 ENTRY_DIGITS = 48
 
@@ -1231,6 +1235,53 @@ def case_errors(case):
     case.write(IRQ_STATUS, 0x1)
     case.irq(0)
     case.read(IRQ_STATUS, 0, 0xF)
+    register_sweep(case)
+
+
+def register_sweep(case):
+    """Every LAYOUT and PARTITION word of both parities, written and read back twice"""
+    # Listed bits as the model packs them, checked against the register map
+    widest = case.model.Layout("turbo", 2, 15, 7, 511, 511, 8191, 32767, 4095, 32767, 32767)
+    assert case.model.layout_words(widest) == list(LAYOUT_BITS), "layout bits"
+    assert case.model.partition_words([(15, 255)] * 8) == [PARTITION_BITS] * 4, "partition bits"
+
+    # Distinct random words, unlisted bits included
+    addresses = []
+    for parity in (0, 1):
+        for index in range(8):
+            for word in range(4):
+                addresses.append((layout_address(parity, index, word), LAYOUT_BITS[word]))
+    for parity in (0, 1):
+        for index in range(8):
+            for word in range(4):
+                addresses.append((partition_address(parity, index, word), PARTITION_BITS))
+    while True:
+        values = [case.random.getrandbits(32) for _ in addresses]
+        if distinct_images(addresses, values):
+            break
+
+    # Write all, then read all, so that a write landing in another word shows.
+    # The second pass writes the complements in reverse order, so that every
+    # stored bit holds both values and a stray write hits a word written earlier.
+    for order, flip in ((1, 0), (-1, 0xFFFFFFFF)):
+        words = list(zip(addresses, values))[::order]
+        for (address, _), value in words:
+            case.write(address, value ^ flip)
+        for (address, listed), value in words:
+            case.read(address, (value ^ flip) & listed)
+
+    # Both parities stay unarmed with tables no block uses
+    case.read(STATUS, 0x100, 0x10F)
+
+
+def distinct_images(addresses, values):
+    """Each word's read value differs from what any other write would leave in it"""
+    for flip in (0, 0xFFFFFFFF):
+        for _, listed in addresses:
+            images = {(other ^ flip) & listed for other in values}
+            if len(images) != len(values):
+                return False
+    return True
 
 
 RUNS = {
