@@ -7,7 +7,14 @@
 #   make pdn              power grid
 #   make place            global placement, repair and detailed placement
 #   make ir               static IR drop at placement
-#   make flow             every flow stage above
+#   make stitch           scan chains stitched by placement
+#   make cts              clock tree, setup and hold repair
+#   make grt              global route, repair and fill
+#   make route            detailed route, the final database and netlist
+#   make gds              GDS with the kit's layer map
+#   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
+#   make signoff          every stage, the sign-off command and the own checks
+#   make flow             every flow stage through placement
 #   make ci-flow          the flow's CI part, with its checks
 #   make check-floorplan  floorplan and scan targets on the placed design
 #   make early            signoff --early on the placed design
@@ -15,7 +22,7 @@
 #
 #   make model-test       reference model self-test
 #   make cases            regenerate the testbench cases from the model
-#   make bench            signoff's design and bench checks on the RTL
+#   make bench            signoff's design, bench, coverage and mutant checks
 #   make sim11            the workload with SOFT_BANKS 11
 #   make xcheck           four-state reset check of the synthesized netlist
 #   make model            Murphi models of the combine pipeline and the parity protocol
@@ -28,7 +35,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth scan floorplan pdn place stitch cts grt route gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -113,6 +120,84 @@ $(F)/placed.odb: $(F)/inputs/place.sha $(F)/pdn.odb
 
 place: $(F)/placed.odb
 
+# Scan chain stitching
+$(F)/inputs/stitch.sha: $(F)/inputs/place.sha FORCE
+	$(call record,$(F)/inputs/place.sha flow/scan_stitch.py,$(SCAN_CHAIN_LIMIT))
+
+$(F)/stitched.odb: $(F)/inputs/stitch.sha $(F)/placed.odb
+	$(call timed,stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+stitch: $(F)/stitched.odb
+
+# Clock tree
+$(F)/inputs/cts.sha: $(F)/inputs/stitch.sha FORCE
+	$(call record,$(F)/inputs/stitch.sha flow/cts.tcl flow/clock_trunk.tcl flow/kit.tcl $(SDC_FILE),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_ARGS) $(CLOCK_TRUNK_LEVELS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TRUNK_REPEAT_UM) $(SETUP_MARGIN_PS) $(SETUP_REPAIR_ARGS) $(HOLD_MARGIN_PS) $(FLOW_DONT_USE))
+
+$(F)/cts.odb: $(F)/inputs/cts.sha $(F)/stitched.odb
+	$(call timed,cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(F)/cts.odb
+
+# Global route, repair and fill
+$(F)/inputs/grt.sha: $(F)/inputs/cts.sha FORCE
+	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS))
+
+$(F)/grt.odb: $(F)/inputs/grt.sha $(F)/cts.odb
+	$(call timed,grt,$(OPENROAD) flow/grt.tcl)
+	@if grep -A30 'Final congestion report' $(F)/logs/grt.log | grep -E '^Total' | awk '{ if ($$NF != 0) exit 1 }'; then \
+	   echo "grt: no overflow"; else echo "grt: FAIL, global route overflow"; rm -f $@; exit 1; fi
+
+grt: $(F)/grt.odb
+
+# Detailed route
+$(F)/inputs/route.sha: $(F)/inputs/grt.sha FORCE
+	$(call record,$(F)/inputs/grt.sha flow/route.tcl,$(ROUTE_ITERATIONS))
+
+$(F)/final.odb: $(F)/inputs/route.sha $(F)/grt.odb
+	$(call timed,route,$(OPENROAD) flow/route.tcl)
+
+route: $(F)/final.odb
+
+# GDS, streamed with the kit's layer map
+$(F)/inputs/gds.sha: $(F)/inputs/route.sha FORCE
+	$(call record,$(F)/inputs/route.sha $(KIT_DIR)/asap7.lyt,$(DESIGN))
+
+$(F)/final.gds: $(F)/inputs/gds.sha $(F)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/asap7.lyt \
+	    --output $(KIT_DIR)/klayout.lyt --reference-dir $(F) \
+	    --lef-files $(KIT_DIR)/asap7_tech.lef $(wildcard $(KIT_DIR)/asap7sc7p5t_*.lef) $(KIT_DIR)/fakeram_256x128.lef $(KIT_DIR)/fakeram7_128x64.lef
+	$(call timed,gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(F)/final.def \
+	    -rd in_files="$(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(KIT_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+gds: $(F)/final.gds
+
+# Hand-off views
+# Each Liberty view is written in a session of its own, since with both corners loaded the fast
+# view takes the slow clock-to-output.
+$(F)/views/done: $(F)/final.gds
+	$(call timed,views,$(OPENROAD) flow/views.tcl)
+	$(call timed,views_slow,VIEW_CORNER=SS $(OPENROAD) flow/views_liberty.tcl)
+	$(call timed,views_fast,VIEW_CORNER=FF $(OPENROAD) flow/views_liberty.tcl)
+	@touch $@
+
+views: $(F)/views/done
+
+# Full sign-off and the own checks of the targets that it does not measure, outside CI.
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: $(F)/views/done
+	@failed=0; \
+	 run() { echo "== $$1"; shift; "$$@" || { echo "FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	 run slvt $(OPENROAD_PYTHON) scripts/check_slvt.py $(F)/final.odb; \
+	 run straps $(OPENROAD_PYTHON) scripts/check_straps.py $(F)/final.odb; \
+	 run clock_tree $(OPENROAD_PYTHON) scripts/check_clock_tree.py $(F)/final.odb --spef $(F)/views/rdm.spef; \
+	 run gds_layers $$PYTHON_EXE scripts/check_gds_layers.py $(F)/final.gds; \
+	 run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb; \
+	 run scan_shift bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_chains.txt; \
+	 run xcheck bash scripts/xcheck.sh $(F)/synth.v; \
+	 run signoff signoff run signoff/$(DESIGN).toml --out build/signoff/full; \
+	 echo "signoff: $$failed failed"; test $$failed -eq 0
+
 # IR drop
 $(F)/inputs/ir.sha: $(F)/inputs/place.sha FORCE
 	$(call record,$(F)/inputs/place.sha flow/ir.tcl flow/kit.tcl,$(SOFT_BANK_MW) $(DESCRIPTOR_MW) $(SUPPLY_VOLTS) $(IR_LIMIT_PCT))
@@ -144,9 +229,9 @@ model-test:
 cases:
 	python3 tests/gen_cases.py
 
-# Testbench under sign-off
+# Testbench, coverage and mutants under sign-off
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Workload with eleven banks
 sim11:

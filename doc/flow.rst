@@ -4,8 +4,8 @@ Kilauea-RDM physical flow
 Design
 ------
 
-The flow takes ``rdm`` from the RTL in ``rtl/`` to a placed database on
-ASAP7 with seven metal layers. It is a sequence of make targets, each an
+The flow takes ``rdm`` from the RTL in ``rtl/`` to a routed database and
+GDS on ASAP7 with seven metal layers. It is a sequence of make targets, each an
 OpenROAD or Yosys script under ``flow/``, and each stage saves its result
 under ``build/flow/``. A stage reruns when the content of one of its inputs
 changes (scripts, RTL, pin files, settings or the previous stage), not when
@@ -18,20 +18,26 @@ are in ``flow/rdm.sdc`` and the pin orders in ``flow/pins/``.
 Stages
 ------
 
-==================  =====================  ==========================================
-Target              Script                 Result in build/flow/
-==================  =====================  ==========================================
-``make kit``        ``flow/kit.py``        ``kit/`` (LEF, Liberty, layer map)
-``make synth``      ``flow/synth.tcl``     ``synth.v``, ``synth_cells.txt``
-``make scan``       ``flow/scan_swap.py``  ``scan.odb``, ``scan.v``
-``make floorplan``  ``flow/floorplan.py``  ``floorplan.odb``
-``make pdn``        ``flow/pdn.tcl``       ``pdn.odb``, ``pdn_share.txt``
-``make place``      ``flow/place.tcl``     ``placed.odb``, ``place_timing.txt``,
-                                           ``placed.png``
-``make ir``         ``flow/ir.tcl``        ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
-==================  =====================  ==========================================
+==================  =======================  ============================================================
+Target              Script                   Result in build/flow/
+==================  =======================  ============================================================
+``make kit``        ``flow/kit.py``          ``kit/`` (LEF, Liberty, layer map)
+``make synth``      ``flow/synth.tcl``       ``synth.v``, ``synth_cells.txt``
+``make scan``       ``flow/scan_swap.py``    ``scan.odb``, ``scan.v``
+``make floorplan``  ``flow/floorplan.py``    ``floorplan.odb``
+``make pdn``        ``flow/pdn.tcl``         ``pdn.odb``, ``pdn_share.txt``
+``make place``      ``flow/place.tcl``       ``placed.odb``, ``place_timing.txt``, ``placed.png``
+``make ir``         ``flow/ir.tcl``          ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
+``make stitch``     ``flow/scan_stitch.py``  ``stitched.odb``, ``scan_chains.txt``
+``make cts``        ``flow/cts.tcl``         ``cts.odb``, ``cts_timing.txt``
+``make grt``        ``flow/grt.tcl``         ``grt.odb``, ``grt_timing.txt``, ``grt_congestion.rpt``
+``make route``      ``flow/route.tcl``       ``final.odb``, ``final.def``, ``final.v``, ``route_drc.rpt``
+``make gds``        ``def2stream.py``        ``final.gds``
+``make views``      ``flow/views.tcl``       ``views/`` (LEF, Liberty, SPEF, netlist, SDC)
+==================  =======================  ============================================================
 
-``make flow`` runs every stage and the floorplan check. ``make help`` lists
+``make flow`` runs the stages through placement and IR drop with the floorplan
+check, and ``make signoff`` runs them all. ``make help`` lists
 the targets. ``make clean-flow`` removes ``build/flow/``, and the flow works
 from an empty ``build/`` folder.
 
@@ -109,9 +115,9 @@ Placement
 ~~~~~~~~~
 
 ``flow/place.tcl`` reads the SS views and ``flow/rdm.sdc`` in the flow's own
-mode (``FLOW_SDC_MODE=flow``), which equals ``func`` through placement.
-``scan_en`` is held at 0 there, because its 30,000 loads fit no 943 ps
-budget. Its paths are timed in ``shift``. Clock wires are estimated on M5. The
+mode (``FLOW_SDC_MODE=flow``), which equals ``func`` except that ``scan_en``
+is left free with its shift-mode bound, because its 30,000 loads fit no
+943 ps budget. Clock wires are estimated on M5. The
 stage fails if ``check_setup`` finds an unconstrained endpoint, an unclocked
 register or a loop. It then runs timing-driven global placement,
 ``repair_design``, detailed placement, ``repair_timing`` and detailed
@@ -131,6 +137,70 @@ where the M6 straps meet the ring's M7 sides on the west and east edges.
 ``ir.txt`` gives the worst drop of each net in percent of 0.7 V, and the
 stage fails above 3%.
 
+Scan stitching
+~~~~~~~~~~~~~~
+
+``flow/scan_stitch.py`` stitches the chains on the placed database. It
+traces each scan flop's clock back to its port, puts the 132 ``hclk`` flops
+on the last chain and cuts the ``clk`` flops into a grid of 5 columns by 9
+regions of equal count, one chain each, ordered row by row in alternating
+directions. A synchronizer's first stage never ends a chain. Each chain
+gets a buffer at its ``scan_in`` and ``scan_out`` pins, and the order is
+written to ``scan_chains.txt`` for the shift simulation.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` reads the SS and FF views as two corners. It buffers the
+ports, repairs the stitched design's long wires, and takes the SRAM clock
+pins off the clock net, because the tree builder would give them a tree of
+their own, clocked well ahead of the registers. It builds the tree with the
+builder's settings from ``flow/settings.mk``, hangs each SRAM on the nearest
+register leaf, reads the constraints again with ``::clock_tree_built`` set so
+that port budgets count from the built tree's mean arrival, and repairs
+setup and then hold at both corners with a 10 ps margin. In the flow mode
+``scan_en`` keeps its shift budget (``set_max_delay`` 7 ns), so the chains'
+shift paths get hold repair.
+
+With ``CLOCK_TRUNK_LEVELS`` above 0, ``flow/clock_trunk.tcl`` first lays a
+trunk of ``BUFx24`` buffers from the ``clk`` port to the core's centre and a
+quad tree to 4^levels taps at the centres of equal regions. Every register
+and clock gate hangs on the tap of its region, and the tree builder works
+only below the taps, on the gated clocks and on ``hclk``.
+
+Routing
+~~~~~~~
+
+``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
+layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules, setup and
+hold on global-route parasitics, legalizes, and fills the rows with decap
+and filler cells, so that the detailed router sees them. The make rule fails
+on any overflow in the final congestion report. ``flow/route.tcl`` runs the
+detailed router, checks antennas (the kit states no antenna rules), and
+writes ``final.odb``, ``final.def`` and ``final.v`` before any extraction.
+
+GDS and views
+~~~~~~~~~~~~~
+
+``make gds`` writes a KLayout technology file with the run-time LEFs and
+the kit's layer map without the four removed layers, and streams
+``final.def`` with the cell GDS of the L, R and SL flavours through
+OpenROAD-flow-scripts' ``def2stream.py``. The fakeram macros have no GDS in
+the kit and stay empty cells. ``make views`` writes the abstract LEF, the
+netlist, the SPEF (OpenRCX with the platform's rules) and a copy of the
+SDC, then a Liberty timing model for SS and for FF, each in a session of
+its own, since with both corners loaded the fast view takes the slow
+clock-to-output. The models are written without port drivers, which a
+timing model would count into every arc.
+
+Full sign-off
+~~~~~~~~~~~~~
+
+``make signoff`` runs every stage above, the own checks below, the scan
+shift simulation, the four-state reset check and ``signoff run
+signoff/rdm.toml`` into ``build/signoff/full``. It runs every check and
+fails at the end if any failed.
+
 Constraints
 -----------
 
@@ -143,7 +213,7 @@ Mode   ``clk``    ``hclk``   ``scan_en``
 =====  =========  =========  ==================================
 func   943 ps     2,500 ps   held 0
 shift  10,000 ps  10,000 ps  held 1, every port budget 3,000 ps
-flow   943 ps     2,500 ps   held 0, as in func
+flow   943 ps     2,500 ps   free, bounded at 7,000 ps
 =====  =========  =========  ==================================
 
 Port budgets count from the mean clock arrival (``at_mean_arrival``), from
@@ -180,4 +250,107 @@ chains of at most 700 flops          scan ports, once stitched
 
 ``make early`` runs ``signoff run signoff/rdm.toml --early`` on the placed
 database. Chain stitching, clock tree synthesis and routing are later
-stages and are not part of this flow yet.
+stages and run outside CI.
+
+Own checks
+----------
+
+The sign-off command does not measure every target of the specification.
+Four short scripts measure the rest. Each takes its input file as an
+argument, reports its progress, prints one result line with the figure and
+ends with a line that reads ``PASS`` or ``FAIL``. It exits non-zero on a
+miss and on any problem with its input, such as a missing file, a missing
+layer or a file it cannot parse. Each limit is an option whose default is
+the value of the specification.
+
+===============================  =====================================  ====================  ============
+Script                           Target                                 Input                 Options
+===============================  =====================================  ====================  ============
+``scripts/check_slvt.py``        SLVT at most 35% of standard cells     a placed ``.odb``     ``--limit``
+``scripts/check_straps.py``      power straps on at most 25% of the M6  an ``.odb`` with the  ``--limit``
+                                 and M7 tracks, per layer               power grid
+``scripts/check_gds_layers.py``  no shape on M8, M9, V7 or V8, and      the GDS               ``--map``
+                                 drawing on every layer from M1 to M7
+``scripts/check_clock_tree.py``  insertion delay at most 350 ps at SS,  ``cts.odb`` or later  ``--limit``,
+                                 with the skew reported per clock                             ``--spef``
+===============================  =====================================  ====================  ============
+
+You run them from the top of the checkout.
+
+.. code-block:: sh
+
+   openroad -python -exit scripts/check_slvt.py build/flow/placed.odb
+   openroad -python -exit scripts/check_straps.py build/flow/pdn.odb
+   $PYTHON_EXE scripts/check_gds_layers.py build/flow/final.gds
+   openroad -python -exit scripts/check_clock_tree.py build/flow/cts.odb
+
+``check_slvt.py`` counts the instances whose master ends in ``_SL`` among
+the standard cells. Macros, well taps, fill and decap cells are counted on
+neither side, and the script says how many it left out.
+
+``check_straps.py`` reads the block's M6 and M7 track grids over the core
+and counts a track as taken when a VDD or VSS special wire covers it, or
+lies so close that a wire of minimum width on the track would break the
+minimum spacing. That is how ``flow/pdn.tcl`` counts for ``pdn_share.txt``,
+so both give the same share on ``pdn.odb``. The grid stage counts whole
+pitches from the core edge rather than the track grid, so its track total
+can differ from the script's by one. The script also reports the tracks
+under a wire alone, which is the smaller figure.
+
+``check_gds_layers.py`` takes the layer numbers from the LEF and DEF layer
+map of the kit's ``KLayout/asap7.lyt``. The copy in ``build/flow/kit/`` has
+the four removed layers taken out and cannot serve. A shape of any datatype
+on M8, M9, V7 or V8, in any cell of the file, is a miss.
+
+``check_clock_tree.py`` reads the SS views with ``read_kit_corner SS``, the
+kit's ``setRC.tcl`` and ``flow/rdm.sdc`` in mode ``func`` with
+``::clock_tree_built`` set. It estimates parasitics from placement with
+clock wires on M5, as ``flow/cts.tcl`` does, unless you give a SPEF. The
+sinks are every register clock pin and the ``clk`` pin of every SRAM. Clock
+gates are not sinks. A sink's arrival is the late arrival of its clock's
+rising edge, which carries the 5% late derate of the constraints. The
+script reports the least, greatest and mean arrival of each clock, the skew
+between the least and greatest, and the insertion delay, which is the
+greatest. Only the insertion delay is judged, because the specification
+sets no skew limit.
+
+The outline (1.6 tall to 1 wide) and the 50% starting utilization are held
+by ``scripts/check_floorplan.py`` (see `Continuous integration`_).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` shifts patterns through every scan chain of a
+gate-level netlist in Icarus and checks what comes out of each
+``scan_out``. It takes the netlist and the chain file of the stitching
+stage, and uses only the chain lengths from that file. You run it from the
+top of the checkout, on the stitched netlist or on the final one.
+
+.. code-block:: sh
+
+   scripts/scan_shift.sh build/flow/final.v build/flow/scan_chains.txt
+
+The bench ``tb/scan_shift_tb.sv`` holds ``scan_en`` at 1 and ``ahb_hresetn``
+high, releases ``rst_n`` after four cycles, and runs ``clk`` and ``hclk`` at
+the 10 ns shift period. It shifts a pseudo-random pattern 16 bits longer
+than the longest chain, a different one into each chain, and then stretches
+of zeros, ones and zeros of the same length. The bench measures each
+chain's length at the step from zeros to ones and its polarity from the
+level that the zeros give. It then compares every bit of ``scan_out`` with
+the bit that entered ``scan_in`` one chain length earlier, inverted when
+the length is odd, because every ``SDFH`` stage inverts. The script prints
+one line per chain and ends with ``PASS`` or ``FAIL``. A pass means that
+every chain has the length of the chain file and the matching polarity, and
+that no bit came out wrong or unknown.
+
+The script makes run-time copies of the kit's cell models with
+``scripts/cell_models.py``, adds empty modules for tap, filler and decap
+cells, and stops on any other cell without a model. In these copies every
+flop and latch output switches 100 ps after its clock edge. The clock
+buffers take no time, and a flop further down the tree would otherwise take
+its neighbour's new value. The gates that feed only timing checks and the
+flops' unknown-clock flag are left out, which halves the run time, so a
+clock that goes to X is not caught here. Four runs share the work, each
+with its own quarter of the chains random and zeros in the others, and
+together they take about four minutes on the 150,000 cells of the stitched
+design.

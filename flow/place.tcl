@@ -8,6 +8,7 @@ read_kit_corner SS
 read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(FLOW_DONT_USE)
 
 # Estimate clock wires on M5, whose resistance is well under the platform's average.
 set_wire_rc -clock -layer M5

@@ -1,9 +1,8 @@
 # Constraints of rdm
 
 # Pick the mode
-# Sign-off names func or shift. The flow names its own mode, flow, which equals func through
-# placement. scan_en is held there too, because its 30,000 loads fit no 943 ps budget and are
-# timed in shift at 10 ns.
+# Sign-off names func or shift. The flow names its own mode, flow, which equals func except that
+# scan_en is left free, so that the chains' shift paths get hold repair at functional clocks.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -53,14 +52,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Hold scan_en for the mode
 # The clock gates take scan_en as their test enable, so shift also opens every gated clock.
-if {$mode in {func flow}} {
+if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Give scan_en its shift-mode budget. Its 30,000 loads fit no 943 ps budget, and it only
+    # changes while both clocks run at the 10 ns shift period, with 3 ns of input delay.
+    set_max_delay 7000 -from [get_ports scan_en]
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views leave the drivers out, since a timing model counts them into every arc.
+if {![info exists ::env(VIEW_CORNER)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Count budgets from the mean clock arrival

@@ -29,12 +29,34 @@ export PIN_DIR           = flow/pins
 export STRAP_SHARE_MAX   = 25
 export SUPPLY_VOLTS      = 0.7
 
+# Cells the flow never adds
+export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
 # Placement
 export PLACE_DENSITY     = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SDC_FILE          = flow/rdm.sdc
 export FLOW_SDC_MODE     = flow
+
+# Clock tree and repair
+export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
+export CTS_ARGS          = -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
+                           -macro_clustering_size 40 -macro_clustering_max_diameter 80 -distance_between_buffers 100 \
+                           -repair_clock_nets -dont_use_dummy_load
+export CLOCK_TRUNK_LEVELS   = 0
+export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
+export CLOCK_TRUNK_REPEAT_UM = 80
+export SETUP_MARGIN_PS   = 10
+export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
+export HOLD_MARGIN_PS    = 10
+
+# Routing
+export MIN_CLOCK_LAYER   = M4
+export ROUTE_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.25 M7 0.25
+export ROUTE_ITERATIONS  = 64
+export FILL_CELLS        = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # IR drop
 export SOFT_BANK_MW      = 3.0

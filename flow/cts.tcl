@@ -1,0 +1,141 @@
+# Clock tree of rdm
+set out $::env(FLOW_DIR)
+source flow/kit.tcl
+read_db $out/stitched.odb
+read_kit_corners
+read_sdc $::env(SDC_FILE)
+source $::env(KIT_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Buffer the ports
+# Every port that switches gets its own buffer at the edge. The clock ports get theirs from the tree.
+buffer_ports -inputs -outputs
+
+# Repair the stitched chains' long wires and the new port nets
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
+# registers. They are hung on the register tree's nearest leaves afterwards.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Build the tree, below the trunk's taps where there is a trunk
+if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
+    source flow/clock_trunk.tcl
+    clock_tree_synthesis -clk_nets $::tree_nets {*}$::env(CTS_ARGS) \
+        -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+
+    # Hang the core clock gates on their taps
+    foreach name $::gate_clocks {
+        set inst [$block findInst $name]
+        [$inst findITerm CLK] connect [region_tap $inst]
+    }
+} else {
+    clock_tree_synthesis {*}$::env(CTS_ARGS) \
+        -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+}
+
+# Find the leaf nets below a clock net, through the tree's buffers and inverters
+proc clock_leaves {net} {
+    set leaves {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match {BUF*} $name] || [string match {INV*} $name]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    lappend leaves {*}[clock_leaves [$term getNet]]
+                }
+            }
+        } else {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Hang each SRAM on the nearest leaf of its own clock's tree
+# A net that the trunk replaced is found again from the core clock port.
+foreach {pin name} $sram_clocks {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet clk]
+    }
+    set best ""
+    set best_distance 1e18
+    set box [$pin getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+    foreach leaf [clock_leaves $net] {
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no leaf found for [[$pin getInst] getName]"
+    }
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# Time the built tree
+# The port budgets count from the mean clock arrival, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+write_db $out/cts_tree.odb
+
+# Legalize the tree's buffers
+detailed_placement
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 25
+detailed_placement
+check_placement -verbose
+
+# Report timing at both corners
+estimate_parasitics -placement
+set report $out/cts_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+report_clock_skew >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $out/cts.odb

@@ -1,0 +1,53 @@
+# Global route of rdm
+set out $::env(FLOW_DIR)
+source flow/kit.tcl
+read_db $out/cts.odb
+read_kit_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(KIT_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+# Route signals on M2 to M7 and the clock from M4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Reserve part of each layer for the detailed router
+# M2 carries the cells' pin access and M6 and M7 the power straps, so they keep more room.
+foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Route globally
+pin_access
+global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 25
+
+# Legalize and route the changed nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
+
+# Report timing at both corners
+estimate_parasitics -global_routing
+set report $out/grt_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+# Fill the rows
+# Fill and decap cells go in before detailed routing, so that the router sees their shapes.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $out/grt.odb
+save_image -width 1200 $out/grt.png
