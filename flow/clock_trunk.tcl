@@ -131,6 +131,16 @@ proc region_tap {inst} {
     error "cts: [$inst getName] lies in no tap region"
 }
 
+# Upsize the clock gates
+# The wrapper's ICGx1 would drive its tree's root buffer and long wires slowly, and every gated
+# register would arrive late.
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Hang each register on the tap of its region
 # A clock gate is kept off until the trees are built, and then hangs on the tap itself,
 # one level above the registers, so that the gate and its own tree take the place of the

@@ -42,10 +42,9 @@ export FLOW_SDC_MODE     = flow
 # Clock tree and repair
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
-export CTS_ARGS          = -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
-                           -macro_clustering_size 40 -macro_clustering_max_diameter 80 -distance_between_buffers 100 \
-                           -repair_clock_nets -dont_use_dummy_load
-export CLOCK_TRUNK_LEVELS   = 0
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+export CLOCK_TRUNK_LEVELS   = 2
+export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 80
 export SETUP_MARGIN_PS   = 10
