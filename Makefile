@@ -193,7 +193,7 @@ signoff: $(F)/views/done
 	 run clock_tree $(OPENROAD_PYTHON) scripts/check_clock_tree.py $(F)/final.odb --spef $(F)/views/rdm.spef; \
 	 run gds_layers $$PYTHON_EXE scripts/check_gds_layers.py $(F)/final.gds; \
 	 run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb; \
-	 run scan_shift bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_chains.txt; \
+	 run scan_shift bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_chains_cts.txt; \
 	 run xcheck bash scripts/xcheck.sh $(F)/synth.v; \
 	 run signoff signoff run signoff/$(DESIGN).toml --out build/signoff/full; \
 	 echo "signoff: $$failed failed"; test $$failed -eq 0

@@ -117,6 +117,69 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $out/cts_tree.odb
 
+# Reorder each chain by clock arrival, latest first
+# A chain that steps from an early-clocked flop to a late-clocked one needs hold buffers for
+# the whole skew between them. Going from late to early leaves only setup at the 10 ns shift
+# period. Each chain keeps its flops and ports, and flops of one arrival band stay in the
+# placement order of the stitching stage.
+set chain_file [open $out/scan_chains.txt]
+set chains {}
+while {[gets $chain_file line] >= 0} {
+    if {[lindex $line 0] eq "chain"} {
+        lappend chains {}
+    } else {
+        lset chains end [concat [lindex $chains end] [list $line]]
+    }
+}
+close $chain_file
+set arrivals [dict create]
+set unknown 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    # Put a pin that the timer gives no arrival last, with the earliest.
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        set arrival 0
+        incr unknown
+    }
+    dict set arrivals [string map {\\ {}} [file dirname [get_full_name $pin]]] $arrival
+}
+set reordered [open $out/scan_chains_cts.txt w]
+set band_ps 20
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set keyed {}
+    set position 0
+    foreach name [lindex $chains $index] {
+        set key [string map {\\ {}} $name]
+        if {![dict exists $arrivals $key]} {
+            error "cts: no clock arrival found for $name"
+        }
+        lappend keyed [list [expr {-int([dict get $arrivals $key] / $band_ps)}] $position $name]
+        incr position
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order [lindex $entry 2]
+    }
+
+    # Stitch the chain again from its input buffer to its output buffer
+    set previous [$block findNet "scan_head_$index"]
+    foreach name $order {
+        set si [[$block findInst $name] findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[[$block findInst $name] findITerm QN] getNet]
+    }
+    set output [[$block findInst "scan_out_buffer_$index"] findITerm A]
+    $output disconnect
+    $output connect $previous
+    puts $reordered "chain $index [llength $order]"
+    foreach name $order {
+        puts $reordered $name
+    }
+}
+close $reordered
+puts "cts: [llength $chains] chains reordered by clock arrival, $unknown flops without an arrival"
+
 # Legalize the tree's buffers
 detailed_placement
 
