@@ -44,3 +44,28 @@ an H-tree of large buffers to taps in every region, with the clock gates
 and registers of each region on its tap, and the tree builder used only
 below the taps. It is not built yet, and the insertion delay stays listed
 in ``signoff/pending``.
+
+Trunk trials
+------------
+
+A trunk was then built by ``flow/clock_trunk.tcl``: ``BUFx24`` buffers from
+the port to the core's centre and a quad tree to 16 or 64 taps, with the
+tree builder working only below the taps. The builder moves each clock gate
+towards its registers, so the gates are hung on their region's tap after
+the tree is built, one level above the registers, and upsized to
+``ICGx4``. Same database, stopped after the tree:
+
+=====================================================  ==============
+Trial                                                  Latency (ps)
+=====================================================  ==============
+16 taps, gates as sinks of the taps' trees             237 to 675
+16 taps, gates on the taps after the tree              237 to 590
+64 taps, gates on the taps after the tree              240 to 574
+=====================================================  ==============
+
+The 16-tap trunk is the one in ``flow/settings.mk``. The port to the centre
+takes about 150 ps over 170 um, each quad level 50 to 95 ps, and the
+builder's subtrees three to four levels more, so the ungated registers
+arrive near 450 ps and the spread between branches stays near 400 ps. The
+trunk does not yet meet the 350 ps limit. Its parasitics are estimated on M5,
+and the trunk is not yet held to M6 and M7 by a routing rule.

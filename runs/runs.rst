@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this file. Slack is
-setup at SS with placement parasitics and ideal clocks, in the flow mode
-(equal to ``func`` through placement).
+setup (WNS, TNS) at SS and hold at FF in ps, in the flow mode, with
+placement parasitics, ideal clocks before the tree and propagated clocks
+after it. Area is the design area in um2 unless the column says otherwise.
 
 ===========  ============================  =========  =========  ==========  ========  =====  ===============
 Run          Stage reached                 WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)
@@ -17,9 +18,17 @@ bench-1      RTL bench, twelve runs        n/a        n/a        n/a         n/a
 sim11-1      workload, SOFT_BANKS 11       n/a        n/a        n/a         n/a       n/a    3,223 cycles
 xcheck-1     four-state reset check        n/a        n/a        n/a         n/a       n/a    fail, then pass
 murphi-1     model checks                  n/a        n/a        n/a         n/a       n/a    no error
+bench-2      RTL bench, cover, mutants     n/a        n/a        n/a         n/a       n/a    12 of 12 pass
+synth-3      synthesis                     n/a        n/a        n/a         n/a       n/a    17,972 cells
+place-3      detailed placement            -1.47      -4.09      not judged  n/a       n/a    39,251
+cts-1        clock tree trials             n/a        n/a        n/a         n/a       n/a    latency 685 ps
+cts-2        clock tree, repair            -525       -34,554    -153        n/a       n/a    41,638
+grt-1        global route                  n/a        n/a        n/a         stopped   n/a    n/a
+scan-1       shift simulation, cts-2       n/a        n/a        n/a         n/a       n/a    46 chains pass
 ===========  ============================  =========  =========  ==========  ========  =====  ===============
 
-Records: ``bench-1.rst``, ``place-1.rst``, ``place-2.rst`` (with ir-1),
-``xcheck-1.rst``, ``murphi-1.rst``. synth-1 and synth-2 are described in
+Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
+(with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
+``grt-1.rst`` (with scan-1), ``xcheck-1.rst``, ``murphi-1.rst``. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS).
