@@ -9,7 +9,8 @@ below gives a case that failed on the plan, the change made, and the test or
 run that must cover it. Ids O1 to O5 come from the reading of ordinary
 operation, L1 to L5 from limits, errors and mode changes, and B1 to B5 from
 the budgets. R1 to R6 were found later by reading the plan against the
-specification, and M1 and M2 come from the Murphi models. The fix names the
+specification, and M1 and M2 come from the Murphi models. T1 to T3 come
+from the review of the rebuilt turbo band buffer. The fix names the
 section of the specification that now states the rule. Runs named
 ``test=...`` are testbench runs. The table says which run covers a case, and
 the results are kept with the runs.
@@ -138,6 +139,21 @@ the results are kept with the runs.
      - A write that software sends to a parity it believes armed is taken when the parity's last block leaves while the write crosses.
      - The armed bit is sampled when the write reaches the core tables, so software must not rely on the ERROR to protect a finishing parity (Writes to an armed parity).
      - test=arming (write to a parity in the cycles around its last leave)
+   * - T1
+     - low
+     - The rebuilt turbo band buffer: at four banks a K 6,144 block leaves in 1,549 cycles, but the stated cause (half-rate tail reads) predicts 1,537; the stalls come from reads to the bank read in the cycle before.
+     - The rule and its effect are stated (Turbo buffer). Pair reads are not reordered.
+     - open: no bench run measures the four-bank drain
+   * - T2
+     - low
+     - A turbo block with a prior takes its first load beat about 130 cycles before its first output beat, against the stated rule that ``harq_ld_ready`` is high only while an output beat moves.
+     - The one-beat hold ahead of the output is stated (HARQ load and save in the interface description).
+     - test=harq, test=workload
+   * - T3
+     - low
+     - The drain figure does not say where it counts from, and back-to-back K 6,144 blocks leave one per 1,663 cycles, not 1,537.
+     - The start of the count, the first-beat latency and the back-to-back period are stated (Turbo buffer).
+     - test=turbo_sizes (drain figure)
 
 Model checking
 --------------

@@ -112,9 +112,11 @@ HARQ load and save
 
 The load stream carries the priors of the blocks that ask for one, whole
 blocks in acceptance order across both codes. The block takes the stream's
-beats one for one with its output beats. ``harq_ld_ready`` is high only in a
-cycle in which the block's output beat moves on, or while the input
-discards. After the core reset the load stream discards beats until one
+beats one for one with its output beats, and each formatter holds one load
+beat ahead of its output. ``harq_ld_ready`` is therefore high for the first
+beat of a block once the block has its HARQ turn, which can be well before
+its first output beat, and after that only in a cycle in which an output
+beat moves on and frees the held beat, or while the input discards. After the core reset the load stream discards beats until one
 carries ``harq_ld_first``.
 
 The save stream carries the output beats of the blocks that ask for a save,

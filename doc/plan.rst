@@ -279,8 +279,16 @@ the first beat, and the formatter reads up to five words ahead of the
 array, so the next band is read while the current band drains.
 
 With ``turbo_ready`` held high, a K 6,144 block at five banks leaves in
-1,537 cycles for its 1,537 beats. At four banks with a tail of 192 rows,
-which runs at half rate, it takes 1,549 cycles.
+1,537 cycles for its 1,537 beats, counted from its first valid beat. The
+first beat comes about 128 cycles after the HARQ turn (setup and the first
+15 column pairs), and pair 15 loads while row 0 leaves. The next block's
+setup starts when the last beat issues, so two K 6,144 blocks with ready
+held high leave one every 1,663 cycles.
+
+A formatter read to the bank that it read in the cycle before waits one
+cycle for that read's clear. At four banks some column pairs hold three
+such successions and need 9 cycles against a row of 8, so a K 6,144 block
+with a tail of 192 rows leaves in 1,549 cycles.
 
 Parity 2 of a row's first column is the last parity-2 value of the row
 before, which the formatter keeps, also from one band to the next.
