@@ -164,9 +164,19 @@ shift paths get hold repair.
 
 With ``CLOCK_TRUNK_LEVELS`` above 0, ``flow/clock_trunk.tcl`` first lays a
 trunk of ``BUFx24`` buffers from the ``clk`` port to the core's centre and a
-quad tree to 4^levels taps at the centres of equal regions. Every register
-and clock gate hangs on the tap of its region, and the tree builder works
-only below the taps, on the gated clocks and on ``hclk``.
+quad tree to 4^levels taps at the centres of equal regions. It removes any
+buffers that placement put on the clock nets, upsizes every clock gate to
+``CLOCK_GATE_CELL`` and hangs every register on the tap of its region. The
+tree builder then works only below the taps, on the gated clocks and on
+``hclk``. The builder moves each clock gate towards its registers, so the
+gates are hung on the tap of the region where they end up, after the tree
+is built.
+
+Once the tree is timed, each scan chain is reordered by clock arrival,
+latest first, within its own flops and ports, and the new order is written
+to ``scan_chains_cts.txt``. A shift path then never steps from an
+early-clocked flop to a late-clocked one, so it needs no hold buffers for
+the skew between branches.
 
 Routing
 ~~~~~~~
