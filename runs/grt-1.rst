@@ -31,6 +31,18 @@ north end. cts-2 also left 17,734 hold buffers in clumps of up to 419 in a
 up to 280 ps apart. Detailed routing, GDS, views and the sign-off of a
 routed database were therefore not run.
 
+A fourth trial routed the placed database of place-3, before stitching,
+the tree and hold repair, with the flow's adjustments. FastRoute passed the
+point where the tree's database stopped, finished its first routing passes
+with overflow left, and was still in its overflow iterations (18 of 50,
+after about 25 minutes) when it was stopped::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 18/50
+
+So the placement itself is congested in places, and the tree stage makes it
+worse. Its congestion map was not drawn.
+
 The next run needs, in this order: a tree whose gated and ungated branches
 arrive together, so that hold repair adds hundreds of buffers rather than
 thousands; a look at the congestion map around the SRAM pin edges and the
