@@ -1,9 +1,4 @@
 # Core clock trunk and tap grid
-#
-# Sourced by flow/cts.tcl. The core clock runs from its port to the core's
-# centre, then through a quad tree of large buffers to 4^levels taps, one at
-# the centre of each region. Every register and clock gate of a region hangs
-# on its tap, and the tree builder works only below the taps.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

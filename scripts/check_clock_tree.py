@@ -1,11 +1,4 @@
 # Clock tree insertion delay and skew of rdm
-#
-# Run with: openroad -python -exit scripts/check_clock_tree.py build/flow/cts.odb [--spef FILE] [--limit 350]
-#
-# Times the built tree at SS in mode func, the way flow/cts.tcl times it, and measures the
-# clock arrival at every register clock pin and every SRAM clock pin. A sink's arrival is the
-# late arrival of its clock's rising edge, less the edge's time, so it carries the constraints'
-# late derates. The rising edge is the active edge of every register and SRAM in rdm.
 
 import argparse
 import os

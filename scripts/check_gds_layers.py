@@ -1,10 +1,4 @@
 # GDS layers of rdm
-#
-# Run with: $PYTHON_EXE scripts/check_gds_layers.py FILE.gds [--map LAYER_MAP.lyt]
-#
-# The layer numbers come from the LEF and DEF layer map of the kit's KLayout technology,
-# $FLOW_HOME/platforms/asap7/KLayout/asap7.lyt, which is the map that writes the block's GDS.
-# The copy in build/flow/kit/ has M8, M9, V7 and V8 taken out, so it cannot serve here.
 
 import argparse
 import os

@@ -1,9 +1,4 @@
 # SLVT share of rdm
-#
-# Run with: openroad -python -exit scripts/check_slvt.py build/flow/placed.odb [--limit 35]
-#
-# Counts the standard cell instances whose master ends in _SL against every standard cell
-# instance. Macros, well taps, fill and decap cells are left out of both counts.
 
 import argparse
 import os

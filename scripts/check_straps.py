@@ -1,11 +1,4 @@
 # Power strap share of rdm
-#
-# Run with: openroad -python -exit scripts/check_straps.py build/flow/pdn.odb [--limit 25]
-#
-# Counts, on each of M6 and M7, the tracks of the block's track grid over the core that a
-# VDD or VSS special wire takes. A track is taken when the wire covers it, or when it lies so
-# close that a wire of minimum width on the track would break the layer's minimum spacing.
-# This is the count that flow/pdn.tcl writes to pdn_share.txt at the grid stage.
 
 import argparse
 import bisect
