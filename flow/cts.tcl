@@ -117,11 +117,12 @@ report_worst_slack -max
 report_worst_slack -min
 write_db $out/cts_tree.odb
 
-# Reorder each chain by clock arrival, latest first
+# Reorder each chain by clock leaf, latest leaf first
 # A chain that steps from an early-clocked flop to a late-clocked one needs hold buffers for
-# the whole skew between them. Going from late to early leaves only setup at the 10 ns shift
-# period. Each chain keeps its flops and ports, and flops of one arrival band stay in the
-# placement order of the stitching stage.
+# the whole skew between them. Two flops on different leaves also carry the derate on the
+# branches that they do not share, about 10% of it, so each leaf's flops are kept together.
+# The leaves follow each other by their latest clock arrival, and the flops of one leaf stay
+# in the placement order of the stitching stage. Each chain keeps its flops and ports.
 set chain_file [open $out/scan_chains.txt]
 set chains {}
 while {[gets $chain_file line] >= 0} {
@@ -144,22 +145,40 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set arrivals [string map {\\ {}} [file dirname [get_full_name $pin]]] $arrival
 }
 set reordered [open $out/scan_chains_cts.txt w]
-set band_ps 20
+set leaf_count 0
 for {set index 0} {$index < [llength $chains]} {incr index} {
-    set keyed {}
-    set position 0
+    # Group the chain's flops by the clock net at their clock pins
+    set leaf_flops [dict create]
+    set leaf_arrival [dict create]
     foreach name [lindex $chains $index] {
         set key [string map {\\ {}} $name]
         if {![dict exists $arrivals $key]} {
             error "cts: no clock arrival found for $name"
         }
-        lappend keyed [list [expr {-int([dict get $arrivals $key] / $band_ps)}] $position $name]
+        set leaf [[[$block findInst $name] findITerm CLK] getNet]
+        if {$leaf eq "NULL"} {
+            error "cts: $name has no clock net"
+        }
+        set leaf_name [$leaf getName]
+        dict lappend leaf_flops $leaf_name $name
+        set arrival [dict get $arrivals $key]
+        if {![dict exists $leaf_arrival $leaf_name] || $arrival > [dict get $leaf_arrival $leaf_name]} {
+            dict set leaf_arrival $leaf_name $arrival
+        }
+    }
+
+    # Order the leaves by arrival, latest first
+    set keyed {}
+    set position 0
+    dict for {leaf_name names} $leaf_flops {
+        lappend keyed [list [dict get $leaf_arrival $leaf_name] $position $leaf_name]
         incr position
     }
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $entry 2]
+    foreach entry [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[dict get $leaf_flops [lindex $entry 2]]
     }
+    incr leaf_count [llength $keyed]
 
     # Stitch the chain again from its input buffer to its output buffer
     set previous [$block findNet "scan_head_$index"]
@@ -178,9 +197,15 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
 }
 close $reordered
-puts "cts: [llength $chains] chains reordered by clock arrival, $unknown flops without an arrival"
+puts "cts: [llength $chains] chains reordered over $leaf_count leaf groups, $unknown flops without an arrival"
 
 # Legalize the tree's buffers
+detailed_placement
+
+# Repair the reordered chains' long wires
+# The last flop of a reordered chain can lie across its region from the chain's output buffer.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Repair setup, then hold at both corners
