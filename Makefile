@@ -10,7 +10,8 @@
 #   make stitch           scan chains stitched by placement
 #   make cts              clock tree, setup and hold repair
 #   make grt              global route, repair and fill
-#   make route            detailed route, the final database and netlist
+#   make route            detailed route
+#   make eco              timing ECO on the extracted routed design, the final database and netlist
 #   make gds              GDS with the kit's layer map
 #   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
 #   make signoff          every stage, the sign-off command and the own checks
@@ -35,7 +36,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place stitch cts grt route gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -93,7 +94,7 @@ scan: $(F)/scan.odb
 
 # Floorplan
 $(F)/inputs/floorplan.sha: $(F)/inputs/scan.sha FORCE
-	$(call record,$(F)/inputs/scan.sha flow/floorplan.py flow/pin_order.py $(wildcard $(PIN_DIR)/*.txt),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) $(TAP_DISTANCE_UM))
+	$(call record,$(F)/inputs/scan.sha flow/floorplan.py flow/pin_order.py $(wildcard $(PIN_DIR)/*.txt),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) $(PIN_KEEPOUT_UM) $(TAP_DISTANCE_UM))
 
 $(F)/floorplan.odb: $(F)/inputs/floorplan.sha $(F)/scan.odb
 	$(call timed,floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)
@@ -151,16 +152,26 @@ grt: $(F)/grt.odb
 
 # Detailed route
 $(F)/inputs/route.sha: $(F)/inputs/grt.sha FORCE
-	$(call record,$(F)/inputs/grt.sha flow/route.tcl,$(ROUTE_ITERATIONS))
+	$(call record,$(F)/inputs/grt.sha flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_THREADS))
 
-$(F)/final.odb: $(F)/inputs/route.sha $(F)/grt.odb
-	$(call timed,route,$(OPENROAD) flow/route.tcl)
+$(F)/routed.odb: $(F)/inputs/route.sha $(F)/grt.odb
+	$(call timed,route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/route.tcl)
 
-route: $(F)/final.odb
+route: $(F)/routed.odb
+
+# Timing ECO on the extracted routed design
+$(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+
+$(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
+	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,extract,EXTRACT_DB=routed $(OPENROAD) flow/extract.tcl))
+	$(call timed,eco,$(OPENROAD) flow/eco.tcl)
+
+eco: $(F)/final.odb
 
 # GDS, streamed with the kit's layer map
-$(F)/inputs/gds.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha $(KIT_DIR)/asap7.lyt,$(DESIGN))
+$(F)/inputs/gds.sha: $(F)/inputs/eco.sha FORCE
+	$(call record,$(F)/inputs/eco.sha $(KIT_DIR)/asap7.lyt,$(DESIGN))
 
 $(F)/final.gds: $(F)/inputs/gds.sha $(F)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/asap7.lyt \

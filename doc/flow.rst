@@ -31,7 +31,8 @@ Target              Script                   Result in build/flow/
 ``make stitch``     ``flow/scan_stitch.py``  ``stitched.odb``, ``scan_chains.txt``
 ``make cts``        ``flow/cts.tcl``         ``cts.odb``, ``cts_timing.txt``
 ``make grt``        ``flow/grt.tcl``         ``grt.odb``, ``grt_timing.txt``, ``grt_congestion.rpt``
-``make route``      ``flow/route.tcl``       ``final.odb``, ``final.def``, ``final.v``, ``route_drc.rpt``
+``make route``      ``flow/route.tcl``       ``routed.odb``, ``route_drc.rpt``
+``make eco``        ``flow/eco.tcl``         ``final.odb``, ``final.def``, ``final.v``, ``eco_timing.txt``
 ``make gds``        ``def2stream.py``        ``final.gds``
 ``make views``      ``flow/views.tcl``       ``views/`` (LEF, Liberty, SPEF, netlist, SDC)
 ==================  =======================  ============================================================
@@ -85,7 +86,9 @@ mirrored with pins east, B and D with pins west, and the two descriptor
 tables stand at the south end of the spine. The free width is shared among
 the west strip, the two channels and the east strip in the proportions of
 the floorplan table of the specification. Every macro gets a placement
-blockage 1 um wider than itself, rows are cut around the macros, and
+blockage 1 um wider than itself and a strip of ``PIN_KEEPOUT_UM`` (3 um)
+clear of cells along its pin edge, where each SRAM net turns north or south
+on a vertical layer. Rows are cut around the macros, and
 ``TAPCELL_ASAP7_75t_R`` is placed every 25 um with a tap at the end of every
 row segment. The stage stops if a macro leaves the core or overlaps
 another.
@@ -119,7 +122,8 @@ mode (``FLOW_SDC_MODE=flow``), which equals ``func`` except that ``scan_en``
 is left free with its shift-mode bound, because its 30,000 loads fit no
 943 ps budget. Clock wires are estimated on M5. The
 stage fails if ``check_setup`` finds an unconstrained endpoint, an unclocked
-register or a loop. It then runs timing-driven global placement,
+register or a loop. It then runs global placement driven by timing and by
+routing congestion,
 ``repair_design``, detailed placement, ``repair_timing`` and detailed
 placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
@@ -155,10 +159,14 @@ Clock tree
 ports, repairs the stitched design's long wires, and takes the SRAM clock
 pins off the clock net, because the tree builder would give them a tree of
 their own, clocked well ahead of the registers. It builds the tree with the
-builder's settings from ``flow/settings.mk``, hangs each SRAM on the nearest
-register leaf, reads the constraints again with ``::clock_tree_built`` set so
-that port budgets count from the built tree's mean arrival, and repairs
-setup and then hold at both corners with a 10 ps margin. In the flow mode
+builder's settings from ``flow/settings.mk``, and hangs each SRAM one level
+above the nearest leaf of the free-running tree, so that its clock comes one
+buffer ahead of the registers that launch into it. An SRAM input needs 50 ps
+of hold, and the grant path into the SRAM has the slack to pay for the
+earlier clock. The stage then reads the constraints again with
+``::clock_tree_built`` set so that port budgets count from the built tree's
+mean arrival, and repairs setup and then hold at both corners with a 5 ps
+margin. In the flow mode
 ``scan_en`` keeps its shift budget (``set_max_delay`` 7 ns), so the chains'
 shift paths get hold repair.
 
@@ -172,11 +180,14 @@ tree builder then works only below the taps, on the gated clocks and on
 gates are hung on the tap of the region where they end up, after the tree
 is built.
 
-Once the tree is timed, each scan chain is reordered by clock arrival,
-latest first, within its own flops and ports, and the new order is written
-to ``scan_chains_cts.txt``. A shift path then never steps from an
-early-clocked flop to a late-clocked one, so it needs no hold buffers for
-the skew between branches.
+Once the tree is timed, each scan chain is reordered by clock leaf within
+its own flops and ports: the flops of one leaf stay together in their
+stitching order, and the leaves follow each other by their latest arrival,
+latest first. The new order is written to ``scan_chains_cts.txt``. A shift
+path then never steps from an early-clocked flop to a late-clocked one, and
+most shift paths join two flops of one leaf, which share their whole clock
+path and so carry no derate between branches. The reordered chains are
+repaired for long wires before timing repair.
 
 Routing
 ~~~~~~~
@@ -187,7 +198,20 @@ hold on global-route parasitics, legalizes, and fills the rows with decap
 and filler cells, so that the detailed router sees them. The make rule fails
 on any overflow in the final congestion report. ``flow/route.tcl`` runs the
 detailed router, checks antennas (the kit states no antenna rules), and
-writes ``final.odb``, ``final.def`` and ``final.v`` before any extraction.
+writes ``routed.odb`` before any extraction, since extraction drops the
+router's patches from the database.
+
+Timing ECO
+~~~~~~~~~~
+
+``make eco`` first extracts ``routed.odb`` into ``routed.spef`` with
+``flow/extract.tcl`` in a session of its own. ``flow/eco.tcl`` then reads
+the routed database with that SPEF at both corners, removes the fill,
+locks every placed cell, and repairs hold with a margin of
+``ECO_HOLD_MARGIN_PS`` (2 ps) and then setup. Only new and resized cells
+move in legalization. The wires of every net whose pins changed or moved
+are removed, and the detailed router routes them again before the rows are
+filled. The stage writes ``final.odb``, ``final.def`` and ``final.v``.
 
 GDS and views
 ~~~~~~~~~~~~~

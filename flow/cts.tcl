@@ -49,6 +49,7 @@ if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
 }
 
 # Find the leaf nets below a clock net, through the tree's buffers and inverters
+# A clock gate ends the search, so that only the free-running tree is returned.
 proc clock_leaves {net} {
     set leaves {}
     set sinks 0
@@ -64,7 +65,7 @@ proc clock_leaves {net} {
                     lappend leaves {*}[clock_leaves [$term getNet]]
                 }
             }
-        } else {
+        } elseif {![string match {ICG*} $name]} {
             incr sinks
         }
     }
@@ -74,7 +75,9 @@ proc clock_leaves {net} {
     return $leaves
 }
 
-# Hang each SRAM on the nearest leaf of its own clock's tree
+# Hang each SRAM one level above the nearest leaf of its own clock's tree
+# An SRAM input needs 50 ps of hold, so its clock comes one buffer ahead of the registers that
+# launch into it. The grant path has the slack to pay for it, and the read path gains it.
 # A net that the trunk replaced is found again from the core clock port.
 foreach {pin name} $sram_clocks {
     set net [$block findNet $name]
@@ -88,13 +91,21 @@ foreach {pin name} $sram_clocks {
     set pin_y [$box yMin]
     foreach leaf [clock_leaves $net] {
         foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            lassign [$driver getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set parent [$leaf getName]
+                foreach term [$driver getITerms] {
+                    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                        set parent [[$term getNet] getName]
+                    }
                 }
+                set best [$block findNet $parent]
+                set best_distance $distance
             }
         }
     }
@@ -102,7 +113,7 @@ foreach {pin name} $sram_clocks {
         error "cts: no leaf found for [[$pin getInst] getName]"
     }
     $pin connect $best
-    puts "cts: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um away"
+    puts "cts: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf"
 }
 
 # Time the built tree

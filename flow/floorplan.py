@@ -2,7 +2,6 @@
 #
 # Run with: openroad -python flow/floorplan.py
 
-import json
 import math
 import os
 import re
@@ -54,10 +53,10 @@ def natural_key(inst):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", inst.getName())]
 
 
-# Size the core from the first synthesis
-with open(f"{folder}/synth_area.json") as handle:
-    synthesis = json.load(handle)
-area = synthesis["cell_area_um2"] + synthesis["macro_area_um2"]
+# Size the core from the scan netlist
+# Its scan flops are larger than synthesis's plain ones, so the starting utilization is counted
+# with them, cells and macros together.
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu / dbu
 width = snap(math.sqrt(area / utilization / aspect), X_GRID)
 height = snap(width * aspect, Y_GRID)
 die_width = width + 2 * margin
@@ -149,18 +148,22 @@ for index, inst in enumerate(macros):
                 and box.yMin() < near.yMax() and near.yMin() < box.yMax()):
             fail(f"{inst.getName()} overlaps {other.getName()}")
 
-# Block placement in each macro's halo
+# Block placement in each macro's halo and pin-edge strip
+# Every net of an SRAM leaves its pin edge on M4 and turns north or south there, so a strip of
+# PIN_KEEPOUT_UM gives those turns vertical tracks that no cell pin takes. The rows are cut
+# with the same width on both sides, so that no end cap stands in a blockage.
+keepout = float(os.environ["PIN_KEEPOUT_UM"])
 for inst in macros:
     box = inst.getBBox()
-    odb.dbBlockage_create(block, box.xMin() - to_dbu(halo), box.yMin() - to_dbu(halo),
-                          box.xMax() + to_dbu(halo), box.yMax() + to_dbu(halo))
-print(f"floorplan: {len(macros)} macro keep-outs of {halo} um")
+    odb.dbBlockage_create(block, box.xMin() - to_dbu(halo + keepout), box.yMin() - to_dbu(halo),
+                          box.xMax() + to_dbu(halo + keepout), box.yMax() + to_dbu(halo))
+print(f"floorplan: {len(macros)} macro keep-outs of {halo} um, {halo + keepout} um at the sides")
 
 # Cut rows at the macros and place taps
 design.evalTclString(
     f"tapcell -distance {os.environ['TAP_DISTANCE_UM']}"
     f" -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R"
-    f" -halo_width_x {halo} -halo_width_y {halo}")
+    f" -halo_width_x {halo + keepout} -halo_width_y {halo}")
 
 # Place pins from the edge files
 # Each pin is given at the die edge and moved inward by half its depth, which place_pin reports.

@@ -23,8 +23,8 @@ if {$setup_issues ne ""} {
 }
 puts "place: check_setup is clean"
 
-# Place globally, driven by timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place globally, driven by timing and by routing congestion
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Detailed route and fill of rdm
+# Detailed route of rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
 read_db $out/grt.odb
@@ -18,9 +18,7 @@ detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
 # The kit's technology file states no antenna rules, so this only confirms that nothing is found.
 check_antennas -report_file $out/route_antennas.txt
 
-# Write the routed design before extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
+# Write the routed design
+# Extraction runs in a session of its own, since it drops the router's patches.
+write_db $out/routed.odb
 report_design_area
-save_image -width 1200 $out/final.png

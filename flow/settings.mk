@@ -22,6 +22,7 @@ export CORE_UTILIZATION  = 50
 export CORE_ASPECT       = 1.6
 export CORE_MARGIN_UM    = 2.16
 export MACRO_HALO_UM     = 1.0
+export PIN_KEEPOUT_UM    = 3.0
 export TAP_DISTANCE_UM   = 25
 export PIN_DIR           = flow/pins
 
@@ -41,7 +42,7 @@ export FLOW_SDC_MODE     = flow
 
 # Clock tree and repair
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
-export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER   = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export CLOCK_TRUNK_LEVELS   = 2
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
@@ -49,13 +50,19 @@ export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 200
 export SETUP_MARGIN_PS   = 10
 export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
-export HOLD_MARGIN_PS    = 10
+export HOLD_MARGIN_PS    = 5
 
 # Routing
 export MIN_CLOCK_LAYER   = M4
 export ROUTE_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.25 M7 0.25
 export ROUTE_ITERATIONS  = 64
+# The detailed router runs alone, on all but one core of the build machine.
+export ROUTE_THREADS     = 14
 export FILL_CELLS        = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Timing ECO
+export ECO_ROUNDS        = 1
+export ECO_HOLD_MARGIN_PS = 2
 
 # IR drop
 export SOFT_BANK_MW      = 3.0
