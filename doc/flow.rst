@@ -79,16 +79,18 @@ swapped like the others.
 Floorplan
 ~~~~~~~~~
 
-``flow/floorplan.py`` sizes the core from the synthesized area of cells and
-macros at 50% utilization and 1.6 tall to 1 wide. It finds the SRAMs by
+``flow/floorplan.py`` sizes the core from the area of the scan netlist's
+cells and macros at 50% utilization and 1.6 tall to 1 wide. The scan flops
+are larger than synthesis's plain ones, so they are counted. It finds the SRAMs by
 master name. The soft banks stand in four columns of three, A and C
 mirrored with pins east, B and D with pins west, and the two descriptor
 tables stand at the south end of the spine. The free width is shared among
 the west strip, the two channels and the east strip in the proportions of
 the floorplan table of the specification. Every macro gets a placement
-blockage 1 um wider than itself and a strip of ``PIN_KEEPOUT_UM`` (3 um)
-clear of cells along its pin edge, where each SRAM net turns north or south
-on a vertical layer. Rows are cut around the macros, and
+blockage 1 um wider than itself at its ends and 4 um wider at its sides,
+where a strip of ``PIN_KEEPOUT_UM`` (3 um) stays clear of cells. Each SRAM
+net turns north or south on a vertical layer right at its pin edge. Rows
+are cut with the same widths, so that no end cap stands in a blockage, and
 ``TAPCELL_ASAP7_75t_R`` is placed every 25 um with a tap at the end of every
 row segment. The stage stops if a macro leaves the core or overlaps
 another.

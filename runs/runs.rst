@@ -25,10 +25,18 @@ cts-1        clock tree trials             n/a        n/a        n/a         n/a
 cts-2        clock tree, repair            -525       -34,554    -153        n/a       n/a    41,638
 grt-1        global route                  n/a        n/a        n/a         stopped   n/a    n/a
 scan-1       shift simulation, cts-2       n/a        n/a        n/a         n/a       n/a    46 chains pass
+cts-3        clock tree, repair            -159       -40,918    2.6         n/a       n/a    40,999
+place-4      detailed placement            -77.53     -173.41    not judged  n/a       n/a    39,304
+cts-4        clock tree, repair            -145       -32,110    0.6         n/a       n/a    41,026
+grt-2        global route                  n/a        n/a        n/a         2,460     n/a    n/a
+logic-1      sign-off netlist checks       n/a        n/a        n/a         n/a       n/a    rtl, structure,
+                                                                                                 crossings pass
 ===========  ============================  =========  =========  ==========  ========  =====  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
-``grt-1.rst`` (with scan-1), ``xcheck-1.rst``, ``murphi-1.rst``. synth-1 and synth-2 are described in
+``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
+``grt-2.rst``, ``logic-1.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
+that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS).
