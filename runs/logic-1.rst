@@ -47,3 +47,25 @@ rest on 20,000 random cycles, and that the registers behind the listed
 ones never changed in those cycles. The cleaner fix is in the RTL: drop the
 constant bits and the duplicate registers, so that every register pairs.
 It is not made yet.
+
+Cell count by unit
+------------------
+
+For the ``cell_count`` item, the same RTL was also synthesized with the
+flow's script but without flattening (``read_slang --keep-hierarchy``, a
+scratch copy of ``flow/synth.tcl``). It gives 133,271 cells, against
+126,597 flat:
+
+==========================  =======  ==========
+Unit                        Cells    Flip-flops
+==========================  =======  ==========
+turbo formatter             38,333   13,935
+arbiter and crossbar        31,122   2,969
+input stage                 17,875   4,543
+core tables                 14,981   3,275
+LDPC formatter              14,764   2,492
+combiner                    4,186    1,050
+HARQ, pass-through, AHB     2,903    749
+==========================  =======  ==========
+
+The flip-flop counts are those of the generic netlist before mapping.
