@@ -13,7 +13,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Reserve part of each layer for the detailed router
-# M2 carries the cells' pin access and M6 and M7 the power straps, so they keep more room.
+# M2 carries the cells' pin access, so it keeps the most room. The straps of M5 to M7 already
+# take their own tracks, and M6 is the only east-west layer over the banks.
 foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
