@@ -53,3 +53,9 @@ A floorplan with 10.8 um between stacked banks, which would give the
 columns M2 and M4 channels, was placed as a trial (setup WNS -62.97 ps) and
 not taken further, since the smaller adjustments alone removed the
 overflow.
+
+``make grt`` with these settings was then started on the same database.
+It also reached no overflow, and it was still in hold repair on
+global-route parasitics (WNS -104 ps at the start of that step) when the
+work stopped. Detailed routing, the GDS, the views and the sign-off of a
+routed database were not run.
