@@ -82,7 +82,6 @@ if {$::env(ECO_ROUNDS) > 0} {
 
     # Route the changed nets and fill again
     detailed_route -output_drc $out/eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
