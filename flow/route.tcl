@@ -9,6 +9,20 @@ source $::env(KIT_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Give V9 a default via
+# The run-time kit keeps V9 and Pad above M7 once M8 and M9 are gone, and V9 has no via left. Track
+# assignment then crashes (signal 11 in FlexTAWorker::initFixedObjs) on the M7 straps. A via over
+# M7 that the router never uses, since signals stop at M7, avoids the crash.
+set tech [ord::get_db_tech]
+set cut [$tech findLayer V9]
+if {$cut ne "NULL" && [$tech findVia VIA9PAD] eq "NULL"} {
+    set via [odb::dbTechVia_create $tech VIA9PAD]
+    odb::dbBox_create $via [$tech findLayer M7] -40 -40 40 40
+    odb::dbBox_create $via $cut -20 -20 20 20
+    odb::dbBox_create $via [$tech findLayer Pad] -40 -40 40 40
+    $via setDefault
+}
+
 # Route in detail
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
