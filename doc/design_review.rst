@@ -143,7 +143,7 @@ the results are kept with the runs.
      - low
      - The rebuilt turbo band buffer: at four banks a K 6,144 block leaves in 1,549 cycles, but the stated cause (half-rate tail reads) predicts 1,537; the stalls come from reads to the bank read in the cycle before.
      - The rule and its effect are stated (Turbo buffer). Pair reads are not reordered.
-     - open: no bench run measures the four-bank drain
+     - test=turbo_sizes (K 6,144 at four banks with a tail of 192 rows, drain of 1,549 cycles with ready held high)
    * - T2
      - low
      - A turbo block with a prior takes its first load beat about 130 cycles before its first output beat, against the stated rule that ``harq_ld_ready`` is high only while an output beat moves.

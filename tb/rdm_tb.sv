@@ -227,6 +227,7 @@ module rdm_tb;
   logic [137:0] sink_held  [3];
   bit      sink_figure     [3];
   longint  sink_start      [3];
+  int      sink_expected   [3];
   bit      sink_continuous [3];
   int      sink_bubbles    [3];
 
@@ -638,6 +639,7 @@ module rdm_tb;
     logic [7:0] flags;
     bit         taken;
     bit         busy;
+    longint     drain;
     taken = sink_ready[sink] && sampled_valid[sink];
 
     // Check valid and payload held until taken, except around a core reset
@@ -664,6 +666,7 @@ module rdm_tb;
         && !sink_figure[sink]) begin
       sink_figure[sink] = 1'b1;
       sink_start[sink] = cycle;
+      sink_expected[sink] = argument_of(current);
     end
 
     // Compare the beat taken at this edge
@@ -676,8 +679,18 @@ module rdm_tb;
         if (flags[FLAG_LAST]) begin
           $display("%s: block %h done, %0d beats, cycle %0d", sink_name(sink),
                    current[151:144], sink_beats[sink], cycle);
-          if (sink_figure[sink] && sink == TURBO)
-            $display("FIGURE turbo_drain_cycles %0d", cycle - sink_start[sink] + 1);
+          if (sink_figure[sink] && sink == TURBO) begin
+            drain = cycle - sink_start[sink] + 1;
+            $display("FIGURE turbo_drain_cycles %0d", drain);
+            // Check the drain figure that the case states
+            if (sink_expected[sink] != 0) begin
+              $display("%s: block %h drained in %0d cycles, expected %0d", sink_name(sink),
+                       current[151:144], drain, sink_expected[sink]);
+              if (drain != longint'(sink_expected[sink]))
+                fail($sformatf("%s: block %h drained in %0d cycles instead of %0d",
+                               sink_name(sink), current[151:144], drain, sink_expected[sink]));
+            end
+          end
           sink_figure[sink] = 1'b0;
           sink_continuous[sink] = 1'b0;
           sink_beats[sink] = 0;
@@ -1186,6 +1199,7 @@ module rdm_tb;
       sink_held[sink] = '0;
       sink_figure[sink] = 1'b0;
       sink_start[sink] = 0;
+      sink_expected[sink] = 0;
       sink_continuous[sink] = 1'b0;
       sink_bubbles[sink] = 0;
     end

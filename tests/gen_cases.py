@@ -283,16 +283,20 @@ class Case:
             flags = (FIRST if beat == 0 else 0) | (LAST if beat == last_at else 0)
             self.add("prior", entry(BEAT, flags=flags, tag=tag, data=data))
 
-    def expect(self, block, figure=False, continuous=False, signal_after=None):
-        """Queue the block's output and save beats"""
+    def expect(self, block, figure=False, continuous=False, signal_after=None,
+               drain=0):
+        """Queue the block's output and save beats; drain is the expected figure"""
         stream = "turbo" if is_turbo(block.layout) else "ldpc"
         count = len(block.output)
         for beat, data in enumerate(block.output):
             flags = (LAST if beat == count - 1 else 0)
+            argument = 0
             if beat == 0:
                 flags |= (FIGURE_START if figure else 0)
                 flags |= (CONTINUOUS if continuous else 0)
-            self.add(stream, entry(BEAT, flags=flags, tag=block.tag, data=data))
+                argument = drain if figure else 0
+            self.add(stream, entry(BEAT, argument=argument, flags=flags,
+                                   tag=block.tag, data=data))
             if signal_after is not None and beat == signal_after[0]:
                 self.signal(stream, signal_after[1])
         if block.descriptor.save:
@@ -472,33 +476,45 @@ def case_turbo_sizes(case):
     case.wait_ready()
     shelf = Shelf(list(range(5, 12)))
     geometries = [
-        # k, filler, rv, e
-        (40, 0, 0, 132),
-        (40, 8, 1, 200),
-        (1056, 24, 2, 2500),
-        (6144, 0, 3, 9000),
+        # k, filler, rv, e, banks
+        (40, 0, 0, 132, 3),
+        (40, 8, 1, 200, 4),
+        (1056, 24, 2, 2500, 5),
+        (6144, 0, 3, 9000, 5),
+        (6144, 0, 0, 18444, 4),
     ]
-    for index, (k, filler, rv, e) in enumerate(geometries):
-        if k == 6144:
+    for index, (k, filler, rv, e, banks) in enumerate(geometries):
+        if k == 6144 and banks == 5:
             layout = turbo(case, k, filler, banks=5, rows=244)
             entries = spread(range(0, 5), 0)
+        elif k == 6144:
+            # Tail of 192 rows on bank 4 from row 48, as at eleven banks
+            layout = turbo(case, k, filler, banks=4, rows=256)
+            entries = spread(range(0, 4), 0) + [(4, 48)]
         else:
-            layout = turbo(case, k, filler, banks=min(7, 3 + index))
+            layout = turbo(case, k, filler, banks=banks)
             entries = shelf.place(layout)
         case.set_layout(0, index, layout, entries)
         case.set_descriptor(0, index, case.descriptor(index, rv=rv, e=e))
     case.arm(0, len(geometries))
 
-    # Small blocks with random ready, the largest with ready held high
+    # Drain figures of the specification's Turbo buffer section
+    drains = {5: 1537, 4: 1549}
+
+    # Small blocks with random ready, the largest ones with ready held high.
+    # The four-bank block shares rows with the five-bank one, so it enters
+    # only after that one has left and drains alone.
     case.mode("turbo", 60)
     done = case.event()
-    for index in range(len(geometries)):
+    for index, (k, filler, rv, e, banks) in enumerate(geometries):
         block = case.make_block(0, index)
         case.send(block)
-        if index == len(geometries) - 1:
+        last = index == len(geometries) - 1
+        after = (len(block.output) - 1, done) if last else None
+        if k == 6144:
             case.mode("turbo", 100)
-            case.expect(block, figure=True, continuous=True,
-                        signal_after=(len(block.output) - 1, done))
+            case.expect(block, figure=True, continuous=banks == 5,
+                        signal_after=after, drain=drains[banks])
         else:
             case.expect(block)
     case.wait("ahb", done)
