@@ -203,6 +203,11 @@ detailed router, checks antennas (the kit states no antenna rules), and
 writes ``routed.odb`` before any extraction, since extraction drops the
 router's patches from the database.
 
+The run-time kit keeps V9 and the pad layer above M7 once M8 and M9 are
+removed, and V9 is left without a via. Track assignment then crashes on
+the M7 straps. ``flow/route.tcl`` therefore gives V9 a default via over M7
+before it routes. Signals stop at M7, so the router never places it.
+
 Timing ECO
 ~~~~~~~~~~
 
@@ -360,13 +365,18 @@ Scan shift simulation
 gate-level netlist in Icarus and checks what comes out of each
 ``scan_out``. It takes the netlist and the chain file of the stitching
 stage, and uses only the chain lengths from that file. You run it from the
-top of the checkout, on the stitched netlist or on the final one.
+top of the checkout, on the stitched netlist or on the final one. It works
+in ``build/scanshift/`` under the netlist's name, or in the folder that you
+name in ``SCAN_SHIFT_WORK``.
 
 .. code-block:: sh
 
    scripts/scan_shift.sh build/flow/final.v build/flow/scan_chains.txt
 
-The bench ``tb/scan_shift_tb.sv`` holds ``scan_en`` at 1 and ``ahb_hresetn``
+The bench ``tb/scan_shift_tb.sv`` instantiates the design through
+``tb/rdm_quiet.sv``, which holds every valid, select and data input at zero
+and every ready at 1. The four-state reset check ``tb/xcheck_tb.sv`` uses the
+same module. The bench holds ``scan_en`` at 1 and ``ahb_hresetn``
 high, releases ``rst_n`` after four cycles, and runs ``clk`` and ``hclk`` at
 the 10 ns shift period. It shifts a pseudo-random pattern 16 bits longer
 than the longest chain, a different one into each chain, and then stretches

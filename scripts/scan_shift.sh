@@ -11,7 +11,8 @@ if [ $# -ne 2 ]; then
 fi
 netlist=$1
 chains=$2
-for file in "$netlist" "$chains" tb/scan_shift_tb.sv models/fakeram_256x128.sv models/fakeram7_128x64.sv; do
+for file in "$netlist" "$chains" tb/rdm_quiet.sv tb/scan_shift_tb.sv models/fakeram_256x128.sv \
+  models/fakeram7_128x64.sv; do
   if [ ! -f "$file" ]; then
     echo "scan_shift: missing file $file"
     exit 1
@@ -20,7 +21,9 @@ done
 for tool in python3 iverilog vvp timeout; do
   command -v "$tool" > /dev/null || { echo "scan_shift: missing tool $tool"; exit 1; }
 done
-work=build/scanshift/$(basename "$netlist" .v)
+
+# Choose the work folder, which SCAN_SHIFT_WORK overrides
+work=${SCAN_SHIFT_WORK:-build/scanshift/$(basename "$netlist" .v)}
 mkdir -p "$work"
 rm -f "$work"/*.log "$work/scan_shift.vvp"
 
@@ -116,7 +119,8 @@ END
 echo "scan_shift: compiling $netlist"
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb -P "scan_shift_tb.CHAINS=$count" \
   "$work/cells.v" "$work/physical.v" models/fakeram_256x128.sv models/fakeram7_128x64.sv \
-  "$netlist" tb/scan_shift_tb.sv > "$work/compile.txt" 2>&1 || { cat "$work/compile.txt"; exit 1; }
+  "$netlist" tb/rdm_quiet.sv tb/scan_shift_tb.sv > "$work/compile.txt" 2>&1 \
+  || { cat "$work/compile.txt"; exit 1; }
 if grep -q "expects .* bits" "$work/compile.txt"; then
   grep "expects .* bits" "$work/compile.txt"
   echo "scan_shift: port width mismatch, see $work/compile.txt"

@@ -3,7 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/synth.v}
-work=build/xcheck
+
+# Choose the work folder, which XCHECK_WORK overrides
+work=${XCHECK_WORK:-build/xcheck}
 mkdir -p "$work"
 
 # Make run-time cell models for every Vt flavour
@@ -13,7 +15,7 @@ python3 scripts/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$wo
 # Compile and run
 echo "xcheck: compiling $netlist"
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb "$work/cells.v" models/fakeram_256x128.sv \
-  models/fakeram7_128x64.sv "$netlist" tb/xcheck_tb.sv
+  models/fakeram7_128x64.sv "$netlist" tb/rdm_quiet.sv tb/xcheck_tb.sv
 echo "xcheck: running"
 vvp -n "$work/xcheck.vvp" | tee "$work/xcheck.log"
 grep -q '^XCHECK PASS' "$work/xcheck.log"
