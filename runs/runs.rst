@@ -31,12 +31,13 @@ cts-4        clock tree, repair            -145       -32,110    0.6         n/a
 grt-2        global route                  n/a        n/a        n/a         2,460     n/a    n/a
 logic-1      sign-off netlist checks       n/a        n/a        n/a         n/a       n/a    rtl, structure,
                                                                                                  crossings pass
+bench-3      turbo drain, four banks       n/a        n/a        n/a         n/a       n/a    1,549 cycles
 ===========  ============================  =========  =========  ==========  ========  =====  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS).
