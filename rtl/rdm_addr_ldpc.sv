@@ -500,13 +500,29 @@ module rdm_addr_ldpc (
 
   assign active_next = step ? stepped : active;
 
+  // Read the row to load, row 0 at the end of the setup
+  // The read is an AND-OR tree on one-hot selects, fewer cells than a
+  // multiplexer tree.
+  logic  finish;
+  walk_t store_row;
+
+  assign finish = state == SETUP_FINISH;
+
+  always_comb begin
+    store_row = '0;
+    for (int index = 0; index < 8; index++) begin
+      store_row = store_row
+                | (store[index] & {$bits(walk_t){finish ? (index == 0) : (row_load_index == 3'(index))}});
+    end
+  end
+
   // Swap rows between segments
   always_ff @(posedge clk) begin
-    if (state == SETUP_FINISH) begin
-      active <= store[0];
+    if (finish) begin
+      active <= store_row;
       active_index <= '0;
     end else if (row_load) begin
-      active <= (row_load_index == active_index) ? active_next : store[row_load_index];
+      active <= (row_load_index == active_index) ? active_next : store_row;
       active_index <= row_load_index;
     end else if (step) begin
       active <= stepped;

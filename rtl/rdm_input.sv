@@ -409,25 +409,33 @@ module rdm_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (setup_start) begin
-      engine_code <= block_layout.code;
-      engine_bg <= block_layout.bg;
-      engine_qm <= block_layout.code ? 4'd1 : block_layout.qm;
-      engine_zc <= block_layout.zc;
-      engine_k <= block_layout.k;
-      engine_ncb <= block_layout.ncb;
-      engine_filler_start <= block_layout.filler_start;
-      engine_filler_count <= block_layout.filler_count;
-      engine_banks <= block_layout.banks;
-      engine_rows <= block_layout.rows;
-      engine_rv <= block_descriptor.rv;
-      engine_e <= block_descriptor.e;
-      engine_start_row <= block_descriptor.start_row;
-      engine_slot <= block_slot;
-      engine_parity <= block_parity;
-      engine_layout <= block_descriptor.layout;
-    end
+  // Copy the context through a clock gate, since it is written only at setup
+  logic setup_clock;
+
+  rdm_clock_gate setup_gate (
+    .clk        (clk),
+    .enable     (setup_start),
+    .test_enable(test_enable),
+    .gated_clk  (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    engine_code <= block_layout.code;
+    engine_bg <= block_layout.bg;
+    engine_qm <= block_layout.code ? 4'd1 : block_layout.qm;
+    engine_zc <= block_layout.zc;
+    engine_k <= block_layout.k;
+    engine_ncb <= block_layout.ncb;
+    engine_filler_start <= block_layout.filler_start;
+    engine_filler_count <= block_layout.filler_count;
+    engine_banks <= block_layout.banks;
+    engine_rows <= block_layout.rows;
+    engine_rv <= block_descriptor.rv;
+    engine_e <= block_descriptor.e;
+    engine_start_row <= block_descriptor.start_row;
+    engine_slot <= block_slot;
+    engine_parity <= block_parity;
+    engine_layout <= block_descriptor.layout;
   end
 
   // Walk the LDPC or the turbo buffer
@@ -713,20 +721,55 @@ module rdm_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch) begin
-      fetched_llr <= cells[read_half][fetch_row];
-      fetched_row <= fetch_row;
-      fetched_last_group <= symbols_left <= 17'd16;
-      fetched_length <= (symbols_left >= 17'd16) ? 5'd16 : symbols_left[4:0];
+  // Read the fetched row from the cells
+  // The read is an AND-OR tree on one-hot selects, about half the cells of a
+  // tree of two-way multiplexers.
+  logic [15:0][7:0] cell_row;
+
+  always_comb begin
+    cell_row = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int row = 0; row < 8; row++) begin
+        cell_row = cell_row | (cells[half][row] & {128{(read_half == 1'(half)) && (fetch_row == 3'(row))}});
+      end
     end
+  end
+
+  // Clock the fetched segment through a gate on fetch
+  logic fetch_clock;
+
+  rdm_clock_gate fetch_gate (
+    .clk        (clk),
+    .enable     (fetch),
+    .test_enable(test_enable),
+    .gated_clk  (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetched_llr <= cell_row;
+    fetched_row <= fetch_row;
+    fetched_last_group <= symbols_left <= 17'd16;
+    fetched_length <= (symbols_left >= 17'd16) ? 5'd16 : symbols_left[4:0];
+  end
+
+  // Clock the loaded segment and the retired carry through a gate on load
+  logic load_clock;
+
+  rdm_clock_gate load_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(test_enable),
+    .gated_clk  (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    segment_llr <= fetched_llr;
+    segment_row <= fetched_row;
+    segment_last_group <= fetched_last_group;
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      segment_llr <= fetched_llr;
-      segment_row <= fetched_row;
-      segment_last_group <= fetched_last_group;
       remaining <= fetched_length;
       consumed <= '0;
     end else if (piece) begin
@@ -751,19 +794,26 @@ module rdm_input
     end
   end
 
+  // Read the stored carry of the loaded row, empty if the row has none
+  // The read is an AND-OR tree on one-hot selects like the cell read.
+  logic retire_hit;
+  run_t stored_carry;
+
+  assign retire_hit = retire_pending && (retire_row == fetched_row);
+
+  always_comb begin
+    stored_carry = retire & {$bits(run_t){retire_hit && stored_valid[retire_row]}};
+    for (int index = 0; index < 8; index++) begin
+      stored_carry = stored_carry
+                   | (stored[index] & {$bits(run_t){(fetched_row == 3'(index)) && stored_valid[index] && !retire_hit}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (setup_start) begin
       carry <= '0;
-    end else if (load) begin
-      if (fetched_row == segment_row) begin
-        carry <= carry_next;
-      end else if (!stored_valid[fetched_row]) begin
-        carry <= '0;
-      end else if (retire_pending && (retire_row == fetched_row)) begin
-        carry <= retire;
-      end else begin
-        carry <= stored[fetched_row];
-      end
+    end else if (load && (fetched_row != segment_row)) begin
+      carry <= stored_carry;
     end else begin
       carry <= carry_next;
     end
@@ -780,11 +830,9 @@ module rdm_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      retire <= carry_next;
-      retire_row <= segment_row;
-    end
+  always_ff @(posedge load_clock) begin
+    retire <= carry_next;
+    retire_row <= segment_row;
   end
 
   for (genvar index = 0; index < 8; index++) begin : carry_store

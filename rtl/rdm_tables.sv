@@ -193,16 +193,45 @@ module rdm_tables
     end
   end
 
+  // Decode the layout of the lookup and of the register access one-hot
+  // Both reads are AND-OR trees on these selects, which take about half the
+  // cells of a tree of two-way multiplexers.
+  logic [1:0][7:0] lookup_select;
+  logic [1:0][7:0] access_select;
+  logic [3:0]      word_select;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < LAYOUTS; l++) begin
+        lookup_select[p][l] = (layout_parity == 1'(p)) && (layout_index == 3'(l));
+        access_select[p][l] = (core_address[7] == 1'(p)) && (address_layout == 3'(l));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      word_select[i] = address_word == 2'(i);
+    end
+  end
+
   // Look up a layout for the input stage
   logic [17:0] lookup_word0;
   logic [21:0] lookup_word1;
   logic [26:0] lookup_word2;
   logic [29:0] lookup_word3;
 
-  assign lookup_word0 = layout_word0[layout_parity][layout_index];
-  assign lookup_word1 = layout_word1[layout_parity][layout_index];
-  assign lookup_word2 = layout_word2[layout_parity][layout_index];
-  assign lookup_word3 = layout_word3[layout_parity][layout_index];
+  always_comb begin
+    lookup_word0 = '0;
+    lookup_word1 = '0;
+    lookup_word2 = '0;
+    lookup_word3 = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < LAYOUTS; l++) begin
+        lookup_word0 = lookup_word0 | (layout_word0[p][l] & {18{lookup_select[p][l]}});
+        lookup_word1 = lookup_word1 | (layout_word1[p][l] & {22{lookup_select[p][l]}});
+        lookup_word2 = lookup_word2 | (layout_word2[p][l] & {27{lookup_select[p][l]}});
+        lookup_word3 = lookup_word3 | (layout_word3[p][l] & {30{lookup_select[p][l]}});
+      end
+    end
+  end
 
   always_comb begin
     layout.code = lookup_word0[0];
@@ -273,38 +302,44 @@ module rdm_tables
     end
   end
 
-  // Read the plain registers
-  logic [31:0] register_rdata;
-  logic [17:0] read_word0;
-  logic [21:0] read_word1;
-  logic [26:0] read_word2;
-  logic [29:0] read_word3;
-  logic [7:0]  read_bank_even;
-  logic [7:0]  read_bank_odd;
-
-  assign read_word0 = layout_word0[address_parity][address_layout];
-  assign read_word1 = layout_word1[address_parity][address_layout];
-  assign read_word2 = layout_word2[address_parity][address_layout];
-  assign read_word3 = layout_word3[address_parity][address_layout];
-  assign read_bank_even = {4'd0, partition_bank[address_parity][address_layout][{address_word, 1'b0}]};
-  assign read_bank_odd = {4'd0, partition_bank[address_parity][address_layout][{address_word, 1'b1}]};
+  // Read the layout and partition words
+  logic [31:0] layout_rdata;
+  logic [31:0] partition_rdata;
 
   always_comb begin
-    register_rdata = '0;
+    logic [3:0] layout_hit;
+    logic [3:0] partition_hit;
+    layout_rdata = '0;
+    partition_rdata = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < LAYOUTS; l++) begin
+        for (int i = 0; i < 4; i++) begin
+          layout_hit[i] = hit_layout && access_select[p][l] && word_select[i];
+          partition_hit[i] = hit_partition && access_select[p][l] && word_select[i];
+          partition_rdata = partition_rdata
+                          | ({partition_row_base[p][l][2*i+1], 4'd0, partition_bank[p][l][2*i+1],
+                              partition_row_base[p][l][2*i], 4'd0, partition_bank[p][l][2*i]}
+                             & {32{partition_hit[i]}});
+        end
+        layout_rdata = layout_rdata
+                     | ({7'd0, layout_word0[p][l][17:9], 5'd0, layout_word0[p][l][8:6], layout_word0[p][l][5:2],
+                         2'd0, layout_word0[p][l][1:0]} & {32{layout_hit[0]}})
+                     | ({3'd0, layout_word1[p][l][21:9], 7'd0, layout_word1[p][l][8:0]} & {32{layout_hit[1]}})
+                     | ({4'd0, layout_word2[p][l][26:15], 1'd0, layout_word2[p][l][14:0]} & {32{layout_hit[2]}})
+                     | ({1'd0, layout_word3[p][l][29:15], 1'd0, layout_word3[p][l][14:0]} & {32{layout_hit[3]}});
+      end
+    end
+  end
+
+  // Read the plain registers
+  logic [31:0] register_rdata;
+
+  always_comb begin
+    register_rdata = layout_rdata | partition_rdata;
     if (hit_status) begin
       register_rdata = {23'd0, init_done, 4'd0, parity_open, armed};
     end else if (hit_arm) begin
       register_rdata = {armed[address_parity], 7'd0, left_total[address_parity], accepted_count[address_parity], block_count[address_parity]};
-    end else if (hit_layout) begin
-      case (address_word)
-        2'd0: register_rdata = {7'd0, read_word0[17:9], 5'd0, read_word0[8:6], read_word0[5:2], 2'd0, read_word0[1:0]};
-        2'd1: register_rdata = {3'd0, read_word1[21:9], 7'd0, read_word1[8:0]};
-        2'd2: register_rdata = {4'd0, read_word2[26:15], 1'd0, read_word2[14:0]};
-        default: register_rdata = {1'd0, read_word3[29:15], 1'd0, read_word3[14:0]};
-      endcase
-    end else if (hit_partition) begin
-      register_rdata = {partition_row_base[address_parity][address_layout][{address_word, 1'b1}], read_bank_odd,
-                        partition_row_base[address_parity][address_layout][{address_word, 1'b0}], read_bank_even};
     end
   end
 
