@@ -66,10 +66,22 @@ module rdm_arbiter
   output logic                       init_done
 );
 
+  // Read a partition entry through a decoded select. Synthesis maps this
+  // AND-OR form to about half the cells of an indexed 128-way lookup.
+  function automatic logic [11:0] partition_entry(input logic [127:0][11:0] entries, input logic [6:0] index);
+    logic [11:0] result;
+
+    result = '0;
+    for (int i = 0; i < 128; i++) begin
+      result = result | (entries[i] & {12{index == 7'(i)}});
+    end
+    return result;
+  endfunction
+
   // Remap the combiner request
   logic [11:0] combiner_entry;
 
-  assign combiner_entry = partition[{remap_parity, remap_layout, remap_bank}];
+  assign combiner_entry = partition_entry(partition, {remap_parity, remap_layout, remap_bank});
   assign remap_physical_bank = combiner_entry[3:0];
   assign remap_physical_row = combiner_entry[11:4] + remap_row;
 
@@ -106,7 +118,7 @@ module rdm_arbiter
     read_t request;
 
     assign request = read[f];
-    assign entry = partition[{request.parity, request.layout, request.bank}];
+    assign entry = partition_entry(partition, {request.parity, request.layout, request.bank});
     assign read_ready[f] = (queue_count != 2'd2) && !reset;
     assign push = read_valid[f] && read_ready[f];
     assign pop = fetch_win[f];
@@ -219,20 +231,24 @@ module rdm_arbiter
     assign write_enable = !init_done || write_back_hit || (clear_hit != 2'b00);
     assign write_data = write_back_hit ? combiner_write_data : '0;
 
-    always_comb begin
-      address = init_row;
-      if (write_back_hit) begin
-        address = combiner_write_row;
-      end else if (combiner_hit) begin
-        address = combiner_read_row;
-      end else if (clear_hit[0]) begin
-        address = clear_row[0];
-      end else if (fetch_hit[0]) begin
-        address = fetch_row[0];
-      end else if (clear_hit[1]) begin
-        address = clear_row[1];
-      end else if (fetch_hit[1]) begin
-        address = fetch_row[1];
+    // Merge the granted rows. The grants never give one bank to two
+    // sources, and the clear counter rests at zero once the clear is done.
+    assign address = (init_row & {8{!init_done}})
+                     | (combiner_write_row & {8{write_back_hit}})
+                     | (combiner_read_row & {8{combiner_hit}})
+                     | (clear_row[0] & {8{clear_hit[0]}})
+                     | (fetch_row[0] & {8{fetch_hit[0]}})
+                     | (clear_row[1] & {8{clear_hit[1]}})
+                     | (fetch_row[1] & {8{fetch_hit[1]}});
+
+    // Check that one source at most holds the bank
+    logic [6:0] sources;
+
+    assign sources = {!init_done, write_back_hit, combiner_hit, clear_hit, fetch_hit};
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert ((sources & (sources - 7'd1)) == 7'd0);
       end
     end
 
@@ -367,9 +383,11 @@ module rdm_arbiter
     if (accept_state == ACCEPT_SETUP) begin
       interleaved_words <= 12'(accept_block.layout.banks * accept_block.layout.rows);
       for (int j = 0; j < 8; j++) begin
-        setup_bank[j] <= partition[{accept_block.parity, accept_block.descriptor.layout, 3'(j)}][3:0];
-        setup_first[j] <= {1'b0, partition[{accept_block.parity, accept_block.descriptor.layout, 3'(j)}][11:4]}
-                          + {1'b0, accept_block.descriptor.start_row};
+        logic [11:0] entry;
+
+        entry = partition_entry(partition, {accept_block.parity, accept_block.descriptor.layout, 3'(j)});
+        setup_bank[j] <= entry[3:0];
+        setup_first[j] <= {1'b0, entry[11:4]} + {1'b0, accept_block.descriptor.start_row};
       end
     end
   end
@@ -428,10 +446,16 @@ module rdm_arbiter
     conflict_now = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < 8; j++) begin
+        logic [8:0] after_first;
+        logic [8:0] before_last;
+
+        // Order the rows by the borrow of a difference, which synthesis
+        // maps to fewer cells than the comparison operator
+        after_first = {1'b0, new_last[scan_index]} - {1'b0, slot_first[s][j]};
+        before_last = {1'b0, slot_last[s][j]} - {1'b0, new_first[scan_index]};
         if (slot_valid[s] && slot_used[s][j] && new_used[scan_index]
             && (slot_bank[s][j] == new_bank[scan_index])
-            && (slot_first[s][j] <= new_last[scan_index])
-            && (new_first[scan_index] <= slot_last[s][j])) begin
+            && !after_first[8] && !before_last[8]) begin
           conflict_now = 1'b1;
         end
       end
@@ -530,6 +554,17 @@ module rdm_arbiter
     end
   end
 
+  // Read a stored block through a decoded select, as for the partition
+  function automatic block_t slot_entry(input block_t [SLOTS-1:0] blocks, input logic [2:0] index);
+    block_t result;
+
+    result = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      result = result | (blocks[s] & {$bits(block_t){index == 3'(s)}});
+    end
+    return result;
+  endfunction
+
   // Queue completed blocks per code in completion order
   logic complete_code;
 
@@ -570,7 +605,7 @@ module rdm_arbiter
 
     assign block_valid[f] = (queue_count != 4'd0) && !reset;
     assign block_slot[f] = queue_slot[queue_head];
-    assign block[f] = slot_block[queue_slot[queue_head]];
+    assign block[f] = slot_entry(slot_block, queue_slot[queue_head]);
   end
 
 endmodule
