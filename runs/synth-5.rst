@@ -45,8 +45,8 @@ The bench, coverage and mutants pass in a copy of CI on this RTL::
     PASS  coverage     3 of 3 items passed, 50 s
     PASS  mutants      2 of 2 items passed, 314 s
 
-A bench build with ``--assert`` ran all thirteen cases, the eleven-bank
-workload included, with no assertion failure. The same build with the
+A bench build with ``--assert`` ran all thirteen case files, ``workload11``
+included, with no assertion failure. The same build with the
 assertion weakened to "no source holds the bank" failed at once, so the
 assertion is live. The sign-off bench compiles without ``--assert``, so
 it does not check it.
