@@ -14,6 +14,11 @@ rows::
     Design area 41328 um^2 54% utilization.
     [INFO DPL-0001] Placed 211794 filler instances.
 
+Sign-off's netlist checks structure, crossings and gatesim were run on
+the grt-3 database through a scratch configuration with ``--only``, with
+the bench of bench-3. All three pass, gatesim with 24 of 24 items in
+625 s.
+
 ``make route`` then ran three times on that database. No routed database
 came of it.
 
