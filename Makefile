@@ -141,7 +141,7 @@ cts: $(F)/cts.odb
 
 # Global route, repair and fill
 $(F)/inputs/grt.sha: $(F)/inputs/cts.sha FORCE
-	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
 
 $(F)/grt.odb: $(F)/inputs/grt.sha $(F)/cts.odb
 	$(call timed,grt,$(OPENROAD) flow/grt.tcl)
@@ -152,7 +152,7 @@ grt: $(F)/grt.odb
 
 # Detailed route
 $(F)/inputs/route.sha: $(F)/inputs/grt.sha FORCE
-	$(call record,$(F)/inputs/grt.sha flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_THREADS))
+	$(call record,$(F)/inputs/grt.sha flow/route.tcl,$(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 $(F)/routed.odb: $(F)/inputs/route.sha $(F)/grt.odb
 	$(call timed,route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/route.tcl)

@@ -196,12 +196,14 @@ Routing
 
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
 layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules, setup and
-hold on global-route parasitics, legalizes, and fills the rows with decap
-and filler cells, so that the detailed router sees them. The make rule fails
-on any overflow in the final congestion report. ``flow/route.tcl`` runs the
-detailed router, checks antennas (the kit states no antenna rules), and
-writes ``routed.odb`` before any extraction, since extraction drops the
-router's patches from the database.
+hold on global-route parasitics and legalizes. The make rule fails on any
+overflow in the final congestion report. ``flow/route.tcl`` runs the
+detailed router, fills the rows with decap and filler cells, checks
+antennas (the kit states no antenna rules), and writes ``routed.odb``
+before any extraction, since extraction drops the router's patches from
+the database. The fill comes after routing, as in the platform's own flow,
+because the decap cells carry M1 shapes that crowd their neighbours' pin
+access.
 
 The run-time kit keeps V9 and the pad layer above M7 once M8 and M9 are
 removed, and V9 is left without a via. Track assignment then crashes on

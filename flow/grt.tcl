@@ -8,6 +8,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
+# Note the time of each step
+proc step {name} {
+    puts "grt: $name at [clock format [clock seconds] -format %H:%M:%S]"
+}
+
 # Route signals on M2 to M7 and the clock from M4
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -20,21 +25,28 @@ foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # Route globally
+step "pin access"
 pin_access
+step "global route"
 global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
+step "design repair"
 repair_design
+step "setup repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
+step "hold repair"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 25
 
 # Legalize and route the changed nets
+step "incremental route"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
 
 # Report timing at both corners
+step "report"
 estimate_parasitics -global_routing
 set report $out/grt_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
@@ -44,11 +56,9 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-# Fill the rows
-# Fill and decap cells go in before detailed routing, so that the router sees their shapes.
-filler_placement $::env(FILL_CELLS)
-global_connect
+# Check the legalized rows
 check_placement -verbose
 
+step "write"
 write_db $out/grt.odb
 save_image -width 1200 $out/grt.png

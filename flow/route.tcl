@@ -27,6 +27,13 @@ if {$cut ne "NULL" && [$tech findVia VIA9PAD] eq "NULL"} {
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
+# Fill the rows
+# Fill and decap cells go in after detailed routing, as in the platform's own flow. The decap
+# cells carry M1 shapes inside them, which crowd the pin access of their neighbours.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 # Check antennas
 # The kit's technology file states no antenna rules, so this only confirms that nothing is found.
 check_antennas -report_file $out/route_antennas.txt

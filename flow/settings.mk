@@ -55,14 +55,17 @@ export HOLD_MARGIN_PS    = 5
 # Routing
 export MIN_CLOCK_LAYER   = M4
 export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
-export ROUTE_ITERATIONS  = 64
+# One pass of the detailed router gives the first routed database. Each further pass took about
+# two hours at this size (route-1), so the count rises once the wires over the banks are cut.
+export ROUTE_ITERATIONS  = 1
 # The detailed router runs alone, on all but one core of the build machine.
 export ROUTE_THREADS     = 14
 # Each Vt flavour needs fill of its own implant.
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
 
 # Timing ECO
-export ECO_ROUNDS        = 1
+# With a single routing pass the ECO is off, since its detailed route would start over.
+export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 2
 
 # IR drop
