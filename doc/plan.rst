@@ -472,6 +472,11 @@ x from west (um)   Contents
 150 to 180         turbo band buffer, LDPC formatter, HARQ, pass-through 2
 =================  ========================================================
 
+Each crossbar channel merges the read data of its six banks for each of the
+three read ports (the combiner and the two formatter fetches) beside the
+bank pins, so that one 128-bit bus per port, not one per bank, crosses the
+bank columns. Over the banks only M6 runs east to west.
+
 The HARQ ports are on the north edge, the AHB slave and crossing on the
 south edge. The fronthaul bus enters on the west and leaves on the east in
 one bit order, and crosses the die on M6.

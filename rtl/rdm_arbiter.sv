@@ -269,16 +269,32 @@ module rdm_arbiter
     end
   end
 
-  // Select read data, a bank that is not built reads as zero
+  // Select read data in each crossbar channel
+  // Banks 0 to 5 face the west channel and banks 6 to 11 the east one. Each channel merges its
+  // own banks beside their pins, so that one bus per read port crosses the bank columns, not one
+  // per bank. The kept nets stop synthesis from folding the two levels into one.
+  localparam int CHANNEL_BANKS = 6;
+
+  (* keep *) logic [1:0][127:0]      channel_combiner_data;
+  (* keep *) logic [1:0][1:0][127:0] channel_fetch_data;
+
   always_comb begin
-    combiner_read_data = '0;
-    read_data = '0;
+    channel_combiner_data = '0;
+    channel_fetch_data = '0;
     for (int b = 0; b < SOFT_BANKS; b++) begin
-      combiner_read_data = combiner_read_data | (bank_rdata[b] & {128{combiner_select[b]}});
-      read_data[0] = read_data[0] | (bank_rdata[b] & {128{fetch_select[0][b]}});
-      read_data[1] = read_data[1] | (bank_rdata[b] & {128{fetch_select[1][b]}});
+      channel_combiner_data[b / CHANNEL_BANKS] = channel_combiner_data[b / CHANNEL_BANKS]
+                                                 | (bank_rdata[b] & {128{combiner_select[b]}});
+      channel_fetch_data[b / CHANNEL_BANKS][0] = channel_fetch_data[b / CHANNEL_BANKS][0]
+                                                 | (bank_rdata[b] & {128{fetch_select[0][b]}});
+      channel_fetch_data[b / CHANNEL_BANKS][1] = channel_fetch_data[b / CHANNEL_BANKS][1]
+                                                 | (bank_rdata[b] & {128{fetch_select[1][b]}});
     end
   end
+
+  // Merge the two channels, a bank that is not built reads as zero
+  assign combiner_read_data = channel_combiner_data[0] | channel_combiner_data[1];
+  assign read_data[0] = channel_fetch_data[0][0] | channel_fetch_data[1][0];
+  assign read_data[1] = channel_fetch_data[0][1] | channel_fetch_data[1][1];
 
   always_ff @(posedge clk) begin
     if (reset) begin
