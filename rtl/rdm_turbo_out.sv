@@ -203,8 +203,9 @@ module rdm_turbo_out
   logic [14:0]  filler_left;
   logic [7:0]   previous_parity2;
 
-  // Array edge, by half, stream and column within the half
-  logic [1:0][2:0][15:0][7:0] edge_value;
+  // Array edges, by half, stream and position along the edge
+  logic [1:0][2:0][15:0][7:0] edge_row;
+  logic [1:0][2:0][15:0][7:0] edge_column;
 
   // Add stage
   logic         add_valid;
@@ -814,9 +815,10 @@ module rdm_turbo_out
         corner <= bus[15];
       end
 
-      // Read the edge, row 0 or column 0
+      // Bring out row 0 and column 0
       for (genvar position = 0; position < 16; position++) begin : read_edge
-        assign edge_value[half][stream][position] = column_mode ? grid[position][0] : grid[0][position];
+        assign edge_row[half][stream][position] = grid[0][position];
+        assign edge_column[half][stream][position] = grid[position][0];
       end
     end
   end
@@ -911,37 +913,69 @@ module rdm_turbo_out
   // Keep the last parity 2 of the row for the next row's first triplet
   always_ff @(posedge clk) begin
     if (issue && beat_seven) begin
-      previous_parity2 <= edge_value[1][2][15];
+      previous_parity2 <= column_mode ? edge_column[1][2][15] : edge_row[1][2][15];
+    end
+  end
+
+  // Decode the group and the read edge into 16 one-hot selects
+  logic [7:0] column_select;
+  logic [7:0] row_select;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      column_select[group] = column_mode && (drain_group == 3'(group));
+      row_select[group] = !column_mode && (drain_group == 3'(group));
     end
   end
 
   // Pick the four columns of the beat from the edge, filler at +127
   // Column of triplet t in group a is P^-1(4a + t), the 5-bit reversal of
-  // 4a + t: half t[0], position {t[1], reverse of a}. Each triplet
-  // therefore picks from eight fixed edge positions.
+  // 4a + t: half t[0], position {t[1], reverse of a}. Each bit of a
+  // triplet is therefore an AND-OR of 16 terms, one per group and edge.
   logic [95:0] selected;
 
   always_comb begin
     for (int triplet = 0; triplet < 4; triplet++) begin
-      logic [3:0] position;
-      logic [3:0] parity2_position;
       logic [1:0] triplet_bits;
       logic [1:0] previous_bits;
+      logic [3:0] position;
+      logic [3:0] parity2_position;
       logic       filler;
+      logic [7:0] systematic;
+      logic [7:0] parity1;
       logic [7:0] parity2;
       triplet_bits = 2'(triplet);
       previous_bits = 2'(triplet - 1);
       filler = filler_left > 15'(triplet);
-      position = {triplet_bits[1], reverse3(drain_group)};
-      if (triplet == 0) begin
-        parity2_position = {1'b1, reverse3(drain_group - 3'd1)};
-        parity2 = (drain_group == 3'd0) ? previous_parity2 : edge_value[1][2][parity2_position];
-      end else begin
-        parity2_position = {previous_bits[1], reverse3(drain_group)};
-        parity2 = edge_value[previous_bits[0]][2][parity2_position];
+      systematic = '0;
+      parity1 = '0;
+      parity2 = '0;
+      for (int group = 0; group < 8; group++) begin
+        position = {triplet_bits[1], reverse3(3'(group))};
+        systematic = systematic
+                   | ({8{column_select[group]}} & edge_column[triplet_bits[0]][0][position])
+                   | ({8{row_select[group]}} & edge_row[triplet_bits[0]][0][position]);
+        parity1 = parity1
+                | ({8{column_select[group]}} & edge_column[triplet_bits[0]][1][position])
+                | ({8{row_select[group]}} & edge_row[triplet_bits[0]][1][position]);
+
+        // Take parity 2 one column back, from the kept value in group 0
+        if ((triplet == 0) && (group == 0)) begin
+          parity2 = parity2 | ({8{column_select[0] || row_select[0]}} & previous_parity2);
+        end else if (triplet == 0) begin
+          parity2_position = {1'b1, reverse3(3'(group - 1))};
+          parity2 = parity2
+                  | ({8{column_select[group]}} & edge_column[1][2][parity2_position])
+                  | ({8{row_select[group]}} & edge_row[1][2][parity2_position]);
+        end else begin
+          parity2_position = {previous_bits[1], reverse3(3'(group))};
+          parity2 = parity2
+                  | ({8{column_select[group]}} & edge_column[previous_bits[0]][2][parity2_position])
+                  | ({8{row_select[group]}} & edge_row[previous_bits[0]][2][parity2_position]);
+        end
       end
-      selected[24*triplet +: 8] = filler ? 8'd127 : edge_value[triplet_bits[0]][0][position];
-      selected[24*triplet + 8 +: 8] = filler ? 8'd127 : edge_value[triplet_bits[0]][1][position];
+      selected[24*triplet +: 8] = filler ? 8'd127 : systematic;
+      selected[24*triplet + 8 +: 8] = filler ? 8'd127 : parity1;
       selected[24*triplet + 16 +: 8] = parity2;
     end
   end
