@@ -172,9 +172,9 @@ module rdm_turbo_out
   // Word queue
   logic [2:0]   reserved;
   logic [2:0]   held;
-  logic [2:0]   launch_slot;
-  logic [2:0]   arrive_slot;
-  logic [2:0]   head_slot;
+  logic [QUEUE_DEPTH-1:0] launch_select;
+  logic [QUEUE_DEPTH-1:0] arrive_select;
+  logic [QUEUE_DEPTH-1:0] head_select;
   word_tag_t [QUEUE_DEPTH-1:0] queue_tag;
   logic [QUEUE_DEPTH-1:0][127:0] queue_word;
   word_tag_t    head_tag;
@@ -506,43 +506,44 @@ module rdm_turbo_out
   assign read = read_request;
 
   // Queue the returned words in launch order. A launch reserves its
-  // entry, so a word never arrives at a full queue.
+  // entry, so a word never arrives at a full queue. The three entry
+  // pointers are one-hot rings.
   logic write_now;
   logic shift_now;
   logic beat_seven;
 
-  function automatic logic [2:0] next_slot(input logic [2:0] value);
-    return (value == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : value + 3'd1;
+  function automatic logic [QUEUE_DEPTH-1:0] rotate(input logic [QUEUE_DEPTH-1:0] value);
+    return {value[QUEUE_DEPTH-2:0], value[QUEUE_DEPTH-1]};
   endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved <= '0;
       held <= '0;
-      launch_slot <= '0;
-      arrive_slot <= '0;
-      head_slot <= '0;
+      launch_select <= QUEUE_DEPTH'(1);
+      arrive_select <= QUEUE_DEPTH'(1);
+      head_select <= QUEUE_DEPTH'(1);
     end else begin
       reserved <= reserved + {2'd0, launch} - {2'd0, write_now};
       held <= held + {2'd0, read_data_valid} - {2'd0, write_now};
       if (launch) begin
-        launch_slot <= next_slot(launch_slot);
+        launch_select <= rotate(launch_select);
       end
       if (read_data_valid) begin
-        arrive_slot <= next_slot(arrive_slot);
+        arrive_select <= rotate(arrive_select);
       end
       if (write_now) begin
-        head_slot <= next_slot(head_slot);
+        head_select <= rotate(head_select);
       end
     end
   end
 
+  // Check the pointers while the queue is in use
   always_ff @(posedge clk) begin
-    if (launch) begin
-      queue_tag[launch_slot].high <= fill_phase >= FILL_HIGH_SYSTEMATIC;
-      queue_tag[launch_slot].kind <= systematic_phase ? WORD_SYSTEMATIC
-                                   : (((fill_phase == FILL_LOW_EVEN) || (fill_phase == FILL_HIGH_EVEN)) ? WORD_EVEN : WORD_ODD);
-      queue_tag[launch_slot].pair_end <= pair_end;
+    if (!reset && (fill_active || (reserved != 3'd0))) begin
+      assert ($onehot(launch_select));
+      assert ($onehot(arrive_select));
+      assert ($onehot(head_select));
     end
   end
 
@@ -550,9 +551,18 @@ module rdm_turbo_out
     logic         entry_clock;
     logic [127:0] entry_word;
 
+    always_ff @(posedge clk) begin
+      if (launch && launch_select[entry]) begin
+        queue_tag[entry].high <= fill_phase >= FILL_HIGH_SYSTEMATIC;
+        queue_tag[entry].kind <= systematic_phase ? WORD_SYSTEMATIC
+                               : (((fill_phase == FILL_LOW_EVEN) || (fill_phase == FILL_HIGH_EVEN)) ? WORD_EVEN : WORD_ODD);
+        queue_tag[entry].pair_end <= pair_end;
+      end
+    end
+
     rdm_clock_gate entry_gate (
       .clk        (clk),
-      .enable     (read_data_valid && (arrive_slot == 3'(entry))),
+      .enable     (read_data_valid && arrive_select[entry]),
       .test_enable(test_enable),
       .gated_clk  (entry_clock)
     );
@@ -564,9 +574,20 @@ module rdm_turbo_out
     assign queue_word[entry] = entry_word;
   end
 
+  // Read the head entry as an AND-OR of the entries
+  logic [$bits(word_tag_t)-1:0] head_tag_bits;
+
+  always_comb begin
+    head_tag_bits = '0;
+    head_word = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      head_tag_bits = head_tag_bits | (queue_tag[entry] & {$bits(word_tag_t){head_select[entry]}});
+      head_word = head_word | (queue_word[entry] & {128{head_select[entry]}});
+    end
+  end
+
+  assign head_tag = word_tag_t'(head_tag_bits);
   assign head_valid = held != 3'd0;
-  assign head_tag = queue_tag[head_slot];
-  assign head_word = queue_word[head_slot];
 
   // Write the head word into the free array edge. The edge holds the
   // current column pair until the array shifts, and a word of the next
