@@ -1009,16 +1009,24 @@ module rdm_turbo_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      add_llr <= selected;
-      add_prior <= with_prior ? prior_hold : 96'd0;
-      add_tag <= tag;
-      add_slot <= slot;
-      add_save <= with_save;
-      add_first <= drain_first;
-      add_last <= beat_last;
-    end
+  // Load the add stage through a clock gate
+  logic add_clock;
+
+  rdm_clock_gate add_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(test_enable),
+    .gated_clk  (add_clock)
+  );
+
+  always_ff @(posedge add_clock) begin
+    add_llr <= selected;
+    add_prior <= with_prior ? prior_hold : 96'd0;
+    add_tag <= tag;
+    add_slot <= slot;
+    add_save <= with_save;
+    add_first <= drain_first;
+    add_last <= beat_last;
   end
 
   // Add the prior
@@ -1111,15 +1119,22 @@ module rdm_turbo_out
 
   // Copy every new beat while the skid register is empty, whatever the
   // ready. Only skid_valid says whether the copy is needed.
-  always_ff @(posedge clk) begin
-    if (final_valid && !skid_valid) begin
-      skid_llr <= final_llr;
-      skid_tag <= add_tag;
-      skid_slot <= add_slot;
-      skid_save <= add_save;
-      skid_first <= add_first;
-      skid_last <= add_last;
-    end
+  logic skid_clock;
+
+  rdm_clock_gate skid_gate (
+    .clk        (clk),
+    .enable     (final_valid && !skid_valid),
+    .test_enable(test_enable),
+    .gated_clk  (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_llr <= final_llr;
+    skid_tag <= add_tag;
+    skid_slot <= add_slot;
+    skid_save <= add_save;
+    skid_first <= add_first;
+    skid_last <= add_last;
   end
 
   // Signal the block's departure
