@@ -875,9 +875,28 @@ module rdm_turbo_out
     end
   end
 
+  // Load the held beat through a clock gate on every take, with or
+  // without prior_valid, so that the late load port stays off the enable.
+  // A take while the hold is full comes with the issue that uses it, and a
+  // beat loaded without prior_valid leaves the hold empty, so no such load
+  // is ever read.
+  logic prior_clock;
+
+  rdm_clock_gate prior_gate (
+    .clk        (clk),
+    .enable     (prior_take),
+    .test_enable(test_enable),
+    .gated_clk  (prior_clock)
+  );
+
+  always_ff @(posedge prior_clock) begin
+    prior_hold <= prior_data[95:0];
+  end
+
+  // Check that a take never overwrites a held beat before its issue
   always_ff @(posedge clk) begin
-    if (prior_accept) begin
-      prior_hold <= prior_data[95:0];
+    if (!reset && prior_take && prior_full) begin
+      assert (issue);
     end
   end
 
