@@ -109,7 +109,7 @@ module rdm_ldpc_out
 
   // Read data queue
   logic [FIFO_DEPTH-1:0][127:0] fifo_word;
-  logic [3:0]   fifo_write_pointer;
+  logic [FIFO_DEPTH-1:0] fifo_write_select;
   logic [3:0]   fifo_read_pointer;
   logic [3:0]   fifo_count;
 
@@ -346,12 +346,12 @@ module rdm_ldpc_out
   // Queue returned words
   always_ff @(posedge clk) begin
     if (reset) begin
-      fifo_write_pointer <= '0;
+      fifo_write_select <= FIFO_DEPTH'(1);
       fifo_read_pointer <= '0;
       fifo_count <= '0;
     end else begin
       if (read_data_valid) begin
-        fifo_write_pointer <= (fifo_write_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write_pointer + 4'd1;
+        fifo_write_select <= {fifo_write_select[FIFO_DEPTH-2:0], fifo_write_select[FIFO_DEPTH-1]};
       end
       if (pop) begin
         fifo_read_pointer <= (fifo_read_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_pointer + 4'd1;
@@ -360,11 +360,28 @@ module rdm_ldpc_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_data_valid) begin
-      fifo_word[fifo_write_pointer] <= read_data;
+  // Write each entry through its own clock gate
+  // read_data_valid comes straight from the arbiter's flip-flop, so the
+  // enables stay a two-input AND of register outputs.
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    rdm_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (read_data_valid && fifo_write_select[entry]),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo_word[entry] <= read_data;
     end
   end
+
+  // Check that the write select leaves reset one-hot and stays so
+  // The check steps from one edge to the next, so it holds from any start
+  // state, also in the cycles before the first reset reaches the unit.
+  assert property (@(posedge clk) (reset || $onehot(fifo_write_select)) |=> $onehot(fifo_write_select));
 
   // Feed the window, with zero words past the block's end
   logic         stream_end;
