@@ -110,7 +110,7 @@ module rdm_ldpc_out
   // Read data queue
   logic [FIFO_DEPTH-1:0][127:0] fifo_word;
   logic [FIFO_DEPTH-1:0] fifo_write_select;
-  logic [3:0]   fifo_read_pointer;
+  logic [FIFO_DEPTH-1:0] fifo_read_select;
   logic [3:0]   fifo_count;
 
   // Word window
@@ -347,14 +347,14 @@ module rdm_ldpc_out
   always_ff @(posedge clk) begin
     if (reset) begin
       fifo_write_select <= FIFO_DEPTH'(1);
-      fifo_read_pointer <= '0;
+      fifo_read_select <= FIFO_DEPTH'(1);
       fifo_count <= '0;
     end else begin
       if (read_data_valid) begin
         fifo_write_select <= {fifo_write_select[FIFO_DEPTH-2:0], fifo_write_select[FIFO_DEPTH-1]};
       end
       if (pop) begin
-        fifo_read_pointer <= (fifo_read_pointer == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_pointer + 4'd1;
+        fifo_read_select <= {fifo_read_select[FIFO_DEPTH-2:0], fifo_read_select[FIFO_DEPTH-1]};
       end
       fifo_count <= fifo_count + {3'd0, read_data_valid} - {3'd0, pop};
     end
@@ -378,50 +378,87 @@ module rdm_ldpc_out
     end
   end
 
-  // Check that the write select leaves reset one-hot and stays so
-  // The check steps from one edge to the next, so it holds from any start
+  // Check that the selects leave reset one-hot and stay so
+  // Each check steps from one edge to the next, so it holds from any start
   // state, also in the cycles before the first reset reaches the unit.
   assert property (@(posedge clk) (reset || $onehot(fifo_write_select)) |=> $onehot(fifo_write_select));
+  assert property (@(posedge clk) (reset || $onehot(fifo_read_select)) |=> $onehot(fifo_read_select));
 
   // Feed the window, with zero words past the block's end
   logic         stream_end;
   logic         stream_available;
   logic [127:0] stream_word;
+  logic         shifting;
   logic         shifted_low_valid;
   logic         fill_low;
   logic         fill_high;
 
   assign stream_end = stream_index == word_count;
   assign stream_available = stream_end || (fifo_count != 4'd0);
-  assign stream_word = stream_end ? '0 : fifo_word[fifo_read_pointer];
-  assign shifted_low_valid = (issue && window_shift) ? high_valid : low_valid;
+  assign shifting = issue && window_shift;
+  assign shifted_low_valid = shifting ? high_valid : low_valid;
   assign fill_low = !shifted_low_valid && stream_available;
-  assign fill_high = shifted_low_valid && !(high_valid && !(issue && window_shift)) && stream_available;
+  assign fill_high = shifted_low_valid && !(high_valid && !shifting) && stream_available;
   assign pop = (fill_low || fill_high) && !stream_end && busy;
 
+  // Read the head entry by AND-OR, zero past the block's end
+  always_comb begin
+    stream_word = '0;
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      stream_word = stream_word | (fifo_word[entry] & {128{fifo_read_select[entry] && !stream_end}});
+    end
+  end
+
+  // Track window state
   always_ff @(posedge clk) begin
     if (reset || block_ready || (issue && beat_last)) begin
       low_valid <= 1'b0;
       high_valid <= 1'b0;
       stream_index <= '0;
     end else if (busy) begin
-      if (issue && window_shift) begin
-        low_word <= high_word;
+      if (shifting) begin
         low_valid <= high_valid;
         high_valid <= 1'b0;
       end
       if (fill_low) begin
-        low_word <= stream_word;
         low_valid <= 1'b1;
       end
       if (fill_high) begin
-        high_word <= stream_word;
         high_valid <= 1'b1;
       end
       if (pop) begin
         stream_index <= stream_index + 12'd1;
       end
     end
+  end
+
+  // Load the window words through clock gates
+  // A word loads whenever its place is empty or shifts, even with no word
+  // to fill it. Its valid bit then stays low, so the stray load is harmless
+  // and the enables need no queue state.
+  logic low_clock;
+  logic high_clock;
+
+  rdm_clock_gate low_gate (
+    .clk        (clk),
+    .enable     (busy && (shifting || !low_valid)),
+    .test_enable(test_enable),
+    .gated_clk  (low_clock)
+  );
+
+  rdm_clock_gate high_gate (
+    .clk        (clk),
+    .enable     (busy && (shifting || !high_valid)),
+    .test_enable(test_enable),
+    .gated_clk  (high_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    low_word <= fill_low ? stream_word : high_word;
+  end
+
+  always_ff @(posedge high_clock) begin
+    high_word <= stream_word;
   end
 
   // Rotate the circulant onto lane 0 and mark lanes
