@@ -463,6 +463,9 @@ module rdm_ldpc_out
 
   // Rotate the circulant onto lane 0 and mark lanes
   logic [255:0]       window;
+  logic [183:0]       rotated_eight;
+  logic [151:0]       rotated_four;
+  logic [135:0]       rotated_two;
   logic [127:0]       rotated;
   logic signed [16:0] filler_low;
   logic signed [16:0] filler_high;
@@ -472,8 +475,13 @@ module rdm_ldpc_out
   logic [15:0]        lane_beyond;
   logic [127:0]       prior_used;
 
+  // Shift down by eight, four, two and one bytes
+  // Each stage keeps only the bits that the later stages can still reach.
   assign window = {high_word, low_word};
-  assign rotated = window[8*rotation +: 128];
+  assign rotated_eight = rotation[3] ? window[64 +: 184] : window[0 +: 184];
+  assign rotated_four = rotation[2] ? rotated_eight[32 +: 152] : rotated_eight[0 +: 152];
+  assign rotated_two = rotation[1] ? rotated_four[16 +: 136] : rotated_four[0 +: 136];
+  assign rotated = rotation[0] ? rotated_two[8 +: 128] : rotated_two[0 +: 128];
   assign filler_low = {2'b00, filler_start} - {2'b00, position};
   assign filler_high = {1'b0, filler_end} - {2'b00, position};
   assign length_offset = {2'b00, buffer_length} - {2'b00, position};
