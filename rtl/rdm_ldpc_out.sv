@@ -65,6 +65,15 @@ module rdm_ldpc_out
     return result;
   endfunction
 
+  // Mark the lanes at or above an offset
+  function automatic logic [15:0] lanes_from(input logic signed [16:0] offset);
+    logic [15:0] lanes;
+    for (int lane = 0; lane < 16; lane++) begin
+      lanes[lane] = offset[16] || ((offset[15:4] == 12'd0) && (offset[3:0] <= 4'(lane)));
+    end
+    return lanes;
+  endfunction
+
   // Block context
   logic         busy;
   logic [2:0]   slot;
@@ -482,15 +491,19 @@ module rdm_ldpc_out
   assign rotated_four = rotation[2] ? rotated_eight[32 +: 152] : rotated_eight[0 +: 152];
   assign rotated_two = rotation[1] ? rotated_four[16 +: 136] : rotated_four[0 +: 136];
   assign rotated = rotation[0] ? rotated_two[8 +: 128] : rotated_two[0 +: 128];
+
+  // Offset filler and buffer end from the beat's first position
   assign filler_low = {2'b00, filler_start} - {2'b00, position};
   assign filler_high = {1'b0, filler_end} - {2'b00, position};
   assign length_offset = {2'b00, buffer_length} - {2'b00, position};
 
+  // Mark lanes by range check and 4-bit compare
+  assign lane_used = ~lanes_from({12'd0, beat_lanes});
+  assign lane_filler = lanes_from(filler_low) & ~lanes_from(filler_high);
+  assign lane_beyond = lanes_from(length_offset);
+
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      lane_used[lane] = lane < beat_lanes;
-      lane_filler[lane] = (filler_low <= 17'(lane)) && (filler_high > 17'(lane));
-      lane_beyond[lane] = length_offset <= 17'(lane);
       prior_used[8*lane +: 8] = (with_prior && lane_used[lane]) ? prior_hold[8*lane +: 8] : 8'd0;
     end
   end
