@@ -207,9 +207,27 @@ module rdm_ldpc_out
     end
   end
 
+  // Load the prior hold through a clock gate
+  // The gate opens on prior_take, since prior_valid comes late from the
+  // load port. A take without a beat leaves the hold empty, so the word
+  // that it loads is never used.
+  logic prior_clock;
+
+  rdm_clock_gate prior_gate (
+    .clk        (clk),
+    .enable     (prior_take),
+    .test_enable(test_enable),
+    .gated_clk  (prior_clock)
+  );
+
+  always_ff @(posedge prior_clock) begin
+    prior_hold <= prior_data;
+  end
+
+  // Check that a take finds the hold empty or in use
   always_ff @(posedge clk) begin
-    if (prior_accept) begin
-      prior_hold <= prior_data;
+    if (!reset) begin
+      assert (!prior_take || !prior_full || issue);
     end
   end
 
