@@ -534,18 +534,26 @@ module rdm_ldpc_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rotate_llr <= rotated;
-      rotate_prior <= prior_used;
-      rotate_filler <= punctured ? 16'd0 : (lane_filler & lane_used);
-      rotate_zero <= punctured ? 16'hffff : (lane_beyond | ~lane_used);
-      rotate_tag <= tag;
-      rotate_slot <= slot;
-      rotate_save <= with_save;
-      rotate_first <= first_pending;
-      rotate_last <= beat_last;
-    end
+  // Load the rotation stage through a clock gate
+  logic rotate_clock;
+
+  rdm_clock_gate rotate_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(test_enable),
+    .gated_clk  (rotate_clock)
+  );
+
+  always_ff @(posedge rotate_clock) begin
+    rotate_llr <= rotated;
+    rotate_prior <= prior_used;
+    rotate_filler <= punctured ? 16'd0 : (lane_filler & lane_used);
+    rotate_zero <= punctured ? 16'hffff : (lane_beyond | ~lane_used);
+    rotate_tag <= tag;
+    rotate_slot <= slot;
+    rotate_save <= with_save;
+    rotate_first <= first_pending;
+    rotate_last <= beat_last;
   end
 
   // Insert filler and add the prior
@@ -644,15 +652,22 @@ module rdm_ldpc_out
 
   // Copy every new beat while the skid register is empty, whatever the
   // ready. Only skid_valid says whether the copy is needed.
-  always_ff @(posedge clk) begin
-    if (final_valid && !skid_valid) begin
-      skid_llr <= final_llr;
-      skid_tag <= rotate_tag;
-      skid_slot <= rotate_slot;
-      skid_save <= rotate_save;
-      skid_first <= rotate_first;
-      skid_last <= rotate_last;
-    end
+  logic skid_clock;
+
+  rdm_clock_gate skid_gate (
+    .clk        (clk),
+    .enable     (final_valid && !skid_valid),
+    .test_enable(test_enable),
+    .gated_clk  (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_llr <= final_llr;
+    skid_tag <= rotate_tag;
+    skid_slot <= rotate_slot;
+    skid_save <= rotate_save;
+    skid_first <= rotate_first;
+    skid_last <= rotate_last;
   end
 
   // Signal the block's departure
