@@ -255,6 +255,38 @@ module rdm_ldpc_out
     end
   end
 
+  // Load the block context through a clock gate
+  // The gate opens in every cycle in which a block waits for its turn, so
+  // that start_grant, which comes through the HARQ turn logic, stays off
+  // the enable. The context is read only while busy, and the last load is
+  // the one at the grant.
+  logic context_clock;
+
+  rdm_clock_gate context_gate (
+    .clk        (clk),
+    .enable     (start_request),
+    .test_enable(test_enable),
+    .gated_clk  (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    slot <= block_slot;
+    tag <= {block.parity, block.index};
+    parity <= block.parity;
+    layout_index <= block.descriptor.layout;
+    with_prior <= block.descriptor.prior;
+    with_save <= block.descriptor.save;
+    lift_size <= block.layout.zc;
+    last_circulant <= block.layout.bg ? 7'd51 : 7'd67;
+    buffer_length <= block.layout.ncb;
+    word_count <= block.layout.words;
+    filler_start <= block.layout.filler_start;
+    filler_end <= {1'b0, block.layout.filler_start} + {1'b0, block.layout.filler_count};
+    bank_count <= block.layout.banks;
+    row_count <= block.layout.rows;
+    start_row <= block.descriptor.start_row;
+  end
+
   // Walk circulants and positions
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,21 +295,6 @@ module rdm_ldpc_out
     end else if (block_ready) begin
       busy <= 1'b1;
       first_pending <= 1'b1;
-      slot <= block_slot;
-      tag <= {block.parity, block.index};
-      parity <= block.parity;
-      layout_index <= block.descriptor.layout;
-      with_prior <= block.descriptor.prior;
-      with_save <= block.descriptor.save;
-      lift_size <= block.layout.zc;
-      last_circulant <= block.layout.bg ? 7'd51 : 7'd67;
-      buffer_length <= block.layout.ncb;
-      word_count <= block.layout.words;
-      filler_start <= block.layout.filler_start;
-      filler_end <= {1'b0, block.layout.filler_start} + {1'b0, block.layout.filler_count};
-      bank_count <= block.layout.banks;
-      row_count <= block.layout.rows;
-      start_row <= block.descriptor.start_row;
       circulant <= '0;
       circulant_punctured <= 1'b1;
       remaining <= block.layout.zc;
