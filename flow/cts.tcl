@@ -20,7 +20,7 @@ detailed_placement
 
 # Take the SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers. They are hung on the register tree's nearest leaves afterwards.
+# registers. They are hung on the register tree afterwards.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -48,72 +48,31 @@ if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
         -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 }
 
-# Find the leaf nets below a clock net, through the tree's buffers and inverters
-# A clock gate ends the search, so that only the free-running tree is returned.
-proc clock_leaves {net} {
-    set leaves {}
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {[string match {BUF*} $name] || [string match {INV*} $name]} {
-            foreach term [$inst getITerms] {
-                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                    lappend leaves {*}[clock_leaves [$term getNet]]
-                }
-            }
-        } elseif {![string match {ICG*} $name]} {
-            incr sinks
-        }
-    }
-    if {$sinks > 0} {
-        lappend leaves $net
-    }
-    return $leaves
-}
-
-# Hang each SRAM one level above the nearest leaf of its own clock's tree
-# An SRAM input needs 50 ps of hold, so its clock comes one buffer ahead of the registers that
-# launch into it. The grant path has the slack to pay for it, and the read path gains it.
-# A net that the trunk replaced is found again from the core clock port.
+# Hang each SRAM on a clock buffer of its own, below its region's tap
+# An SRAM input needs 50 ps of hold, so its clock comes ahead of the registers that launch into
+# it, by the levels of the tree that its buffer skips. The buffer keeps the SRAM's pin and wire
+# off the nets that the registers share: hung on one shared net, four SRAMs 100 um apart slowed
+# the leaves below it by 200 ps (cts-5).
+set sram_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set count 0
 foreach {pin name} $sram_clocks {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet clk]
+    set inst [$pin getInst]
+    if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
+        set tap [region_tap $inst]
+    } else {
+        set tap [$block findNet $name]
     }
-    set best ""
-    set best_distance 1e18
     set box [$pin getBBox]
-    set pin_x [$box xMin]
-    set pin_y [$box yMin]
-    foreach leaf [clock_leaves $net] {
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set driver [$iterm getInst]
-            lassign [$driver getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set parent [$leaf getName]
-                foreach term [$driver getITerms] {
-                    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-                        set parent [[$term getNet] getName]
-                    }
-                }
-                set best [$block findNet $parent]
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf found for [[$pin getInst] getName]"
-    }
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName] on [$best getName], [expr {$best_distance / 1000.0}] um from its leaf"
+    set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$count"]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    puts "cts: [$inst getName] on [$tap getName] through sram_clock_buffer_$count"
+    incr count
 }
 
 # Time the built tree
