@@ -36,8 +36,9 @@ step "design repair"
 repair_design
 step "setup repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
-step "hold repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 25
+
+# Hold is repaired after the clock tree and on the extracted routed design, not here. On
+# global-route parasitics hold repair of this design made no progress in half an hour (grt-5).
 
 # Legalize and route the changed nets
 step "incremental route"
