@@ -161,11 +161,12 @@ Clock tree
 ports, repairs the stitched design's long wires, and takes the SRAM clock
 pins off the clock net, because the tree builder would give them a tree of
 their own, clocked well ahead of the registers. It builds the tree with the
-builder's settings from ``flow/settings.mk``, and hangs each SRAM one level
-above the nearest leaf of the free-running tree, so that its clock comes one
-buffer ahead of the registers that launch into it. An SRAM input needs 50 ps
-of hold, and the grant path into the SRAM has the slack to pay for the
-earlier clock. The stage then reads the constraints again with
+builder's settings from ``flow/settings.mk``, and hangs each SRAM on a
+clock buffer of its own, driven from the tap of its region, so that its
+clock comes a few tree levels ahead of the registers that launch into it.
+An SRAM input needs 50 ps of hold, and the grant path into the SRAM has the
+slack to pay for the earlier clock. The buffer keeps the SRAM's pin and
+wire off the nets that the registers share (run cts-5). The stage then reads the constraints again with
 ``::clock_tree_built`` set so that port budgets count from the built tree's
 mean arrival, and repairs setup and then hold at both corners with a 5 ps
 margin. In the flow mode
@@ -195,8 +196,10 @@ Routing
 ~~~~~~~
 
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
-layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules, setup and
-hold on global-route parasitics and legalizes. The make rule fails on any
+layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules and setup
+on global-route parasitics and legalizes. Hold is repaired after the clock
+tree and by the ECO on the extracted routed design, since on global-route
+parasitics its repair made no progress in half an hour (run grt-5). The make rule fails on any
 overflow in the final congestion report. ``flow/route.tcl`` runs the
 detailed router, fills the rows with decap and filler cells, checks
 antennas (the kit states no antenna rules), and writes ``routed.odb``
