@@ -39,12 +39,15 @@ synth-5      synthesis                     n/a        n/a        n/a         n/a
 grt-4        congestion maps, place-4      -77.53     -173.41    not judged  1,534     n/a     n/a
 place-5      detailed placement            -66.86     -130.10    not judged  n/a       n/a     38,080
 synth-6      formatter cell study          n/a        n/a        n/a         n/a       n/a     98,568 cells
+grt-5        congestion maps, channel      -78.93     -2,667     not judged  335       n/a     n/a
+cts-5        clock tree, SRAM buffers      -55.82     -7,794     1.04        n/a       n/a     39,722
+synth-7      synthesis                     n/a        n/a        n/a         n/a       n/a     100,098 cells
 ===========  ============================  =========  =========  ==========  ========  ======  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS).
