@@ -55,9 +55,10 @@ export HOLD_MARGIN_PS    = 5
 # Routing
 export MIN_CLOCK_LAYER   = M4
 export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
-# One pass of the detailed router gives the first routed database. Each further pass took about
-# two hours at this size (route-1), so the count rises once the wires over the banks are cut.
-export ROUTE_ITERATIONS  = 1
+# The detailed router stops after its first pass (iteration 0), which gives the first routed
+# database. A count of 1 also ran the second pass, which took about two hours at this size
+# (route-1), so the count rises once the first pass leaves few violations.
+export ROUTE_ITERATIONS  = 0
 # The detailed router runs alone, on all but one core of the build machine.
 export ROUTE_THREADS     = 14
 # Each Vt flavour needs fill of its own implant.
