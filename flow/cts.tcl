@@ -39,10 +39,16 @@ if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
         -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
     # Hang the core clock gates on their taps
-    foreach name $::gate_clocks {
-        set inst [$block findInst $name]
-        [$inst findITerm CLK] connect [region_tap $inst]
+    # The tree builder clones some clock gates, and a clone comes without a clock, so every gate
+    # whose clock pin is free is hung, not only those listed before the build.
+    set hung 0
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+            [$inst findITerm CLK] connect [region_tap $inst]
+            incr hung
+        }
     }
+    puts "cts: $hung clock gates hung on their taps, [llength $::gate_clocks] listed before the build"
 } else {
     clock_tree_synthesis {*}$::env(CTS_ARGS) \
         -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)

@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 # Read the extracted parasitics
 read_spef $out/views/rdm.spef
 
-# Leave the port drivers out, since the timing model would count them into every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y -remove [all_inputs]
+# The constraints leave the port drivers out while VIEW_CORNER is set, since the timing model
+# would count them into every arc.
 
 write_timing_model -library_name rdm_$corner $out/views/rdm_$corner.lib
