@@ -54,7 +54,9 @@ export HOLD_MARGIN_PS    = 5
 
 # Routing
 export MIN_CLOCK_LAYER   = M4
-export ROUTE_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# Higher adjustments on M2 to M4 move vertical wires from M3, where the cells' pins are reached,
+# to M5 and M7 (route-2).
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.1
 # The detailed router stops after its first pass (iteration 0), which gives the first routed
 # database. A count of 1 also ran the second pass, which took about two hours at this size
 # (route-1), so the count rises once the first pass leaves few violations.
