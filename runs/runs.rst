@@ -6,48 +6,50 @@ setup (WNS, TNS) at SS and hold at FF in ps, in the flow mode, with
 placement parasitics, ideal clocks before the tree and propagated clocks
 after it. Area is the design area in um2 unless the column says otherwise.
 
-===========  ============================  =========  =========  ==========  ========  ======  ===============
-Run          Stage reached                 WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC     Area (um2)
-===========  ============================  =========  =========  ==========  ========  ======  ===============
-synth-1      synthesis                     n/a        n/a        n/a         n/a       n/a     18,142 cells
-place-1      detailed placement            -4,233     -69.5e6    not judged  n/a       n/a     39,106
-synth-2      synthesis                     n/a        n/a        n/a         n/a       n/a     18,087 cells
-place-2      detailed placement            -4.36      -4.36      not judged  n/a       n/a     38,720
-ir-1         IR drop on place-2            n/a        n/a        n/a         n/a       n/a     8.86% VDD drop
-bench-1      RTL bench, twelve runs        n/a        n/a        n/a         n/a       n/a     11 of 12 pass
-sim11-1      workload, SOFT_BANKS 11       n/a        n/a        n/a         n/a       n/a     3,223 cycles
-xcheck-1     four-state reset check        n/a        n/a        n/a         n/a       n/a     fail, then pass
-murphi-1     model checks                  n/a        n/a        n/a         n/a       n/a     no error
-bench-2      RTL bench, cover, mutants     n/a        n/a        n/a         n/a       n/a     12 of 12 pass
-synth-3      synthesis                     n/a        n/a        n/a         n/a       n/a     17,972 cells
-place-3      detailed placement            -1.47      -4.09      not judged  n/a       n/a     39,251
-cts-1        clock tree trials             n/a        n/a        n/a         n/a       n/a     latency 685 ps
-cts-2        clock tree, repair            -525       -34,554    -153        n/a       n/a     41,638
-grt-1        global route                  n/a        n/a        n/a         stopped   n/a     n/a
-scan-1       shift simulation, cts-2       n/a        n/a        n/a         n/a       n/a     46 chains pass
-cts-3        clock tree, repair            -159       -40,918    2.6         n/a       n/a     40,999
-place-4      detailed placement            -77.53     -173.41    not judged  n/a       n/a     39,304
-cts-4        clock tree, repair            -145       -32,110    0.6         n/a       n/a     41,026
-grt-2        global route                  n/a        n/a        n/a         2,460     n/a     n/a
-logic-1      sign-off netlist checks       n/a        n/a        n/a         n/a       n/a     rtl, structure,
-                                                                                                  crossings pass
-bench-3      turbo drain, four banks       n/a        n/a        n/a         n/a       n/a     1,549 cycles
-grt-3        global route, repair, fill    -210.14    -24,354    -16.54      0         n/a     41,328
-route-1      detailed route, stopped       n/a        n/a        n/a         n/a       79,985  n/a
-synth-4      synthesis                     n/a        n/a        n/a         n/a       n/a     116,000 cells
-synth-5      synthesis                     n/a        n/a        n/a         n/a       n/a     107,687 cells
-grt-4        congestion maps, place-4      -77.53     -173.41    not judged  1,534     n/a     n/a
-place-5      detailed placement            -66.86     -130.10    not judged  n/a       n/a     38,080
-synth-6      formatter cell study          n/a        n/a        n/a         n/a       n/a     98,568 cells
-grt-5        congestion maps, channel      -78.93     -2,667     not judged  335       n/a     n/a
-cts-5        clock tree, SRAM buffers      -55.82     -7,794     1.04        n/a       n/a     39,722
-synth-7      synthesis                     n/a        n/a        n/a         n/a       n/a     100,098 cells
-===========  ============================  =========  =========  ==========  ========  ======  ===============
+===========  ============================  =========  =========  ==========  ========  ========  ===============
+Run          Stage reached                 WNS (ps)   TNS (ps)   Hold (ps)   Overflow  DRC       Area (um2)
+===========  ============================  =========  =========  ==========  ========  ========  ===============
+synth-1      synthesis                     n/a        n/a        n/a         n/a       n/a       18,142 cells
+place-1      detailed placement            -4,233     -69.5e6    not judged  n/a       n/a       39,106
+synth-2      synthesis                     n/a        n/a        n/a         n/a       n/a       18,087 cells
+place-2      detailed placement            -4.36      -4.36      not judged  n/a       n/a       38,720
+ir-1         IR drop on place-2            n/a        n/a        n/a         n/a       n/a       8.86% VDD drop
+bench-1      RTL bench, twelve runs        n/a        n/a        n/a         n/a       n/a       11 of 12 pass
+sim11-1      workload, SOFT_BANKS 11       n/a        n/a        n/a         n/a       n/a       3,223 cycles
+xcheck-1     four-state reset check        n/a        n/a        n/a         n/a       n/a       fail, then pass
+murphi-1     model checks                  n/a        n/a        n/a         n/a       n/a       no error
+bench-2      RTL bench, cover, mutants     n/a        n/a        n/a         n/a       n/a       12 of 12 pass
+synth-3      synthesis                     n/a        n/a        n/a         n/a       n/a       17,972 cells
+place-3      detailed placement            -1.47      -4.09      not judged  n/a       n/a       39,251
+cts-1        clock tree trials             n/a        n/a        n/a         n/a       n/a       latency 685 ps
+cts-2        clock tree, repair            -525       -34,554    -153        n/a       n/a       41,638
+grt-1        global route                  n/a        n/a        n/a         stopped   n/a       n/a
+scan-1       shift simulation, cts-2       n/a        n/a        n/a         n/a       n/a       46 chains pass
+cts-3        clock tree, repair            -159       -40,918    2.6         n/a       n/a       40,999
+place-4      detailed placement            -77.53     -173.41    not judged  n/a       n/a       39,304
+cts-4        clock tree, repair            -145       -32,110    0.6         n/a       n/a       41,026
+grt-2        global route                  n/a        n/a        n/a         2,460     n/a       n/a
+logic-1      sign-off netlist checks       n/a        n/a        n/a         n/a       n/a       rtl, structure,
+                                                                                                 crossings pass
+bench-3      turbo drain, four banks       n/a        n/a        n/a         n/a       n/a       1,549 cycles
+grt-3        global route, repair, fill    -210.14    -24,354    -16.54      0         n/a       41,328
+route-1      detailed route, stopped       n/a        n/a        n/a         n/a       79,985    n/a
+synth-4      synthesis                     n/a        n/a        n/a         n/a       n/a       116,000 cells
+synth-5      synthesis                     n/a        n/a        n/a         n/a       n/a       107,687 cells
+grt-4        congestion maps, place-4      -77.53     -173.41    not judged  1,534     n/a       n/a
+place-5      detailed placement            -66.86     -130.10    not judged  n/a       n/a       38,080
+synth-6      formatter cell study          n/a        n/a        n/a         n/a       n/a       98,568 cells
+grt-5        congestion maps, channel      -78.93     -2,667     not judged  335       n/a       n/a
+cts-5        clock tree, SRAM buffers      -55.82     -7,794     1.04        n/a       n/a       39,722
+synth-7      synthesis                     n/a        n/a        n/a         n/a       n/a       100,098 cells
+route-2      detailed route, one pass      -100.41    -776.78    -294.43     0         106,435   39,422
+signoff-1    full sign-off, extracted      -75.7      -1,421     -283.4      0         20 rules  FAIL verdict
+===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS).
