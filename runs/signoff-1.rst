@@ -4,8 +4,16 @@ signoff-1: first full sign-off of a routed design
 ``signoff run signoff/rdm.toml --record`` ran on the route-2 build: the
 synth-7 netlist, ``final.odb`` after one pass of the detailed router, and
 the GDS streamed from it. Both modes, ``func`` and ``shift``, were timed
-at SS, TT and FF with parasitics extracted from the layout. The verdict
-is FAIL.
+at SS, TT and FF with parasitics extracted from the layout. The run took
+65 minutes, an hour of it in the routing check's tiles. The verdict is::
+
+    SIGNOFF FAIL rdm (not signed off): 14 passed; failed: gatesim, equiv, rtl,
+    structure, crossings, routing, power, ir, drc, lvs, slack, clocks,
+    electrical, constrained; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+``runs/signoff.csv`` holds the figures that the run recorded, written by
+the sign-off command's ``--record``.
 
 Results
 -------
@@ -39,7 +47,11 @@ electrical   fail    slew over the limit on 244 pins at SS, worst 662 ps against
 clocks       fail    clock slew 339 ps at TT against 60, port skew 227 ps against 47
 drc          fail    20 of 23 rules, on 154 of 770 windows
 lvs          fail    2,873 shorts
+routing      fail    43 of 47, router rules on M1 to M7 and 12,985 shorts
+goals        pass    1 of 1
 antenna      n/a     the kit states no antenna rules
+faults       n/a     no planted fault is listed
+record       n/a     14 figures written to ``runs/signoff.csv``
 ===========  ======  ==================================================================
 
 Timing
@@ -78,7 +90,8 @@ Timing, electrical and clock failures come from the clock tree: the gated
 branches arrive up to about 300 ps after the free ones, and the gated
 leaf nets of registers spread over the die carry slow edges. DRC and LVS
 follow from the 106,435 violations that one pass of the detailed router
-left.
+left. The routing check's largest classes are M2 end-of-line keep-out
+(19,209), M3 corner spacing (9,496) and M3 metal spacing (6,885).
 
 Own checks on the same build
 ----------------------------
