@@ -181,7 +181,8 @@ buffers that placement put on the clock nets, upsizes every clock gate to
 tree builder then works only below the taps, on the gated clocks and on
 ``hclk``. The builder moves each clock gate towards its registers, so the
 gates are hung on the tap of the region where they end up, after the tree
-is built.
+is built. The builder also clones some gates, and a clone has no clock, so
+every gate whose clock pin is free is hung, clones included (run route-2).
 
 Once the tree is timed, each scan chain is reordered by clock leaf within
 its own flops and ports: the flops of one leaf stay together in their
