@@ -80,3 +80,17 @@ free.
 
 Not done on this database: the ECO, antenna repair (the kit states no
 antenna rules) and any further pass of the detailed router.
+
+Second build
+------------
+
+A second build from the same placement ran the clock stage with the fix
+for cloned gates (355 gates hung, 347 listed before the build) and global
+route with the new adjustments. The clock tree now times the formerly
+unclocked registers, and setup after it fell to -160.63 ps, with hold at
+-71.76 ps after 12,193 hold buffers. Global route ended with no overflow,
+setup at -236.66 ps (TNS -134,327 ps) and hold at -457.76 ps. The first
+pass of the detailed router left 80,092 violations, against 106,435, and
+fewer on M3 (7,565 corner spacing against 9,588, 1,801 shorts against
+5,315). That build was not taken further in this run, so it has no GDS and
+no sign-off.
