@@ -159,30 +159,41 @@ Clock tree
 
 ``flow/cts.tcl`` reads the SS and FF views as two corners. It buffers the
 ports, repairs the stitched design's long wires, and takes the SRAM clock
-pins off the clock net, because the tree builder would give them a tree of
-their own, clocked well ahead of the registers. It builds the tree with the
-builder's settings from ``flow/settings.mk``, and hangs each SRAM on a
-clock buffer of its own, driven from the tap of its region, so that its
-clock comes a few tree levels ahead of the registers that launch into it.
-An SRAM input needs 50 ps of hold, and the grant path into the SRAM has the
-slack to pay for the earlier clock. The buffer keeps the SRAM's pin and
-wire off the nets that the registers share (run cts-5). The stage then reads the constraints again with
-``::clock_tree_built`` set so that port budgets count from the built tree's
-mean arrival, and repairs setup and then hold at both corners with a 5 ps
-margin. In the flow mode
+pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
+``clk`` itself, so that every register sits at the same depth:
+
+1. It removes any buffers that placement put on the clock nets.
+2. It cuts the registers of each clock gate into local groups of at most
+   ``CLOCK_LEAF_SIZE`` (24) registers and ``CLOCK_LEAF_SPAN_UM`` (40 um) of
+   width plus height, and gives each group a clone of the gate, upsized to
+   ``CLOCK_GATE_CELL``, at the group's centre. A clone takes the gate's
+   clock, enable and test enable.
+3. It cuts the free registers into groups alike and drives each from a
+   leaf buffer, ``CLOCK_LEAF_BUFFER``, whose delay matches the clone's.
+4. It hangs these drivers on a tree of ``CLOCK_TREE_LEVELS`` + 1 levels of
+   ``BUFx24`` nodes. Each node splits its drivers into four quarters of
+   equal count, across the longer side twice, and stands at their centre,
+   so that the 64 taps carry 44 or 45 drivers each. A buffer at the ``clk``
+   port drives the root.
+
+The tree builder then builds only the tree of ``hclk``, and repairs the
+long clock wires. Each SRAM hangs on a clock buffer of its own, driven from
+the node one level above its nearest tap, so that its clock comes one stage
+ahead of the registers that launch into it. An SRAM input needs 50 ps of
+hold, and the grant path into the SRAM has the slack to pay for the earlier
+clock. The buffer keeps the SRAM's pin and wire off the nets that the
+registers share (run cts-5). The tree's nodes are then fixed in place.
+
+With the tree builder's own tree, or its tree below a fixed grid of taps,
+gated registers came up to 300 ps after the free ones, since each gate
+drove a tree of its own over all its registers, some of them spread over
+the die (runs signoff-1 and cts-6).
+
+The stage reads the constraints again with ``::clock_tree_built`` set so
+that port budgets count from the built tree's mean arrival, and repairs
+setup and then hold at both corners with a 5 ps margin. In the flow mode
 ``scan_en`` keeps its shift budget (``set_max_delay`` 7 ns), so the chains'
 shift paths get hold repair.
-
-With ``CLOCK_TRUNK_LEVELS`` above 0, ``flow/clock_trunk.tcl`` first lays a
-trunk of ``BUFx24`` buffers from the ``clk`` port to the core's centre and a
-quad tree to 4^levels taps at the centres of equal regions. It removes any
-buffers that placement put on the clock nets, upsizes every clock gate to
-``CLOCK_GATE_CELL`` and hangs every register on the tap of its region. The
-tree builder then works only below the taps, on the gated clocks and on
-``hclk``. The builder moves each clock gate towards its registers, so the
-gates are hung on the tap of the region where they end up, after the tree
-is built. The builder also clones some gates, and a clone has no clock, so
-every gate whose clock pin is free is hung, clones included (run route-2).
 
 Once the tree is timed, each scan chain is reordered by clock leaf within
 its own flops and ports: the flops of one leaf stay together in their

@@ -18,67 +18,45 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Take the SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the
-# registers. They are hung on the register tree afterwards.
+# Take the SRAM clock pins off the core clock
+# They hang on the built tree, each from a buffer of its own.
 set block [ord::get_db_block]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
         set pin [$inst findITerm clk]
-        lappend sram_clocks $pin [[$pin getNet] getName]
+        lappend sram_clocks $pin
         $pin disconnect
     }
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off the core clock"
 
-# Build the tree, below the trunk's taps where there is a trunk
-if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
-    source flow/clock_trunk.tcl
-    clock_tree_synthesis -clk_nets $::tree_nets {*}$::env(CTS_ARGS) \
-        -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+# Build the core clock's tree, then the fabric clock's
+source flow/clock_tree.tcl
+clock_tree_synthesis -clk_nets hclk {*}$::env(CTS_ARGS) \
+    -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
-    # Hang the core clock gates on their taps
-    # The tree builder clones some clock gates, and a clone comes without a clock, so every gate
-    # whose clock pin is free is hung, not only those listed before the build.
-    set hung 0
-    foreach inst [$block getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
-            [$inst findITerm CLK] connect [region_tap $inst]
-            incr hung
-        }
-    }
-    puts "cts: $hung clock gates hung on their taps, [llength $::gate_clocks] listed before the build"
-} else {
-    clock_tree_synthesis {*}$::env(CTS_ARGS) \
-        -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+# Hang each SRAM on a clock buffer of its own, one level above its nearest tap
+# An SRAM input needs 50 ps of hold, so the SRAM is clocked ahead of the registers that
+# launch into it, by the tap's stage. The buffer keeps the SRAM's pin and wire off the nets
+# that the registers share: hung on one shared net, four SRAMs 100 um apart slowed the
+# leaves below it by 200 ps (cts-5).
+set sram_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
+set count 0
+foreach pin $sram_clocks {
+    set box [$pin getBBox]
+    set tap [nearest_tap [$box xMin] [$box yMin]]
+    set parent [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+    set net [place_clock_cell $sram_master "sram_clock_buffer_$count" [$box xMin] [$box yMin] $parent]
+    $pin connect $net
+    puts "cts: [[$pin getInst] getName] on [$parent getName] through sram_clock_buffer_$count"
+    incr count
 }
 
-# Hang each SRAM on a clock buffer of its own, below its region's tap
-# An SRAM input needs 50 ps of hold, so its clock comes ahead of the registers that launch into
-# it, by the levels of the tree that its buffer skips. The buffer keeps the SRAM's pin and wire
-# off the nets that the registers share: hung on one shared net, four SRAMs 100 um apart slowed
-# the leaves below it by 200 ps (cts-5).
-set sram_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
-set count 0
-foreach {pin name} $sram_clocks {
-    set inst [$pin getInst]
-    if {$::env(CLOCK_TRUNK_LEVELS) > 0} {
-        set tap [region_tap $inst]
-    } else {
-        set tap [$block findNet $name]
-    }
-    set box [$pin getBBox]
-    set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$count"]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_clock_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    puts "cts: [$inst getName] on [$tap getName] through sram_clock_buffer_$count"
-    incr count
+# Legalize the tree and fix its nodes in place
+detailed_placement
+for {set index 0} {$index < $::node_count} {incr index} {
+    [$block findInst "clock_node_$index"] setPlacementStatus FIRM
 }
 
 # Time the built tree

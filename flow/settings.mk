@@ -44,10 +44,16 @@ export FLOW_SDC_MODE     = flow
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER   = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-export CLOCK_TRUNK_LEVELS   = 2
-export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
-export CLOCK_TRUNK_BUFFER   = BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_LEVELS    = 3
+export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 200
+export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
+# A leaf buffer of this size drives its group of free registers as fast as the gate's clone
+# drives its own (cts-6).
+export CLOCK_LEAF_BUFFER    = BUFx6f_ASAP7_75t_SL
+export CLOCK_LEAF_SIZE      = 24
+export CLOCK_LEAF_SPAN_UM   = 40
+export SRAM_CLOCK_BUFFER    = BUFx8_ASAP7_75t_SL
 export SETUP_MARGIN_PS   = 10
 export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
 export HOLD_MARGIN_PS    = 5
