@@ -63,11 +63,9 @@ export MIN_CLOCK_LAYER   = M4
 # Higher adjustments on M2 to M4 move vertical wires from M3, where the cells' pins are reached,
 # to M5 and M7 (route-2).
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.1
-# The detailed router stops after its first pass (iteration 0), which gives the first routed
-# database. A count of 1 also ran the second pass, which took about two hours at this size
-# (route-1), so the count rises once the first pass leaves few violations.
-export ROUTE_ITERATIONS  = 0
-# The detailed router runs alone, on all but one core of the build machine.
+# The detailed router stops after its fifth pass (iteration 4). The first pass leaves about
+# 80,000 violations at this size (route-2), and each further pass takes half an hour or more.
+export ROUTE_ITERATIONS  = 4
 export ROUTE_THREADS     = 14
 # Each Vt flavour needs fill of its own implant.
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
