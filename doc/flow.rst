@@ -134,8 +134,10 @@ the log shows a constraint that matched nothing.
 IR drop
 ~~~~~~~
 
-``flow/ir.tcl`` reads the TT views, gives each soft bank 3 mW and each
-descriptor table 1 mW, and solves VDD and VSS at 0.7 V. The solver would
+``flow/ir.tcl`` connects the supply pins of the buffers that placement
+repair added, which have no supply net before the route stage, reads the
+TT views, gives each soft bank 3 mW and each descriptor table 1 mW, and
+solves VDD and VSS at 0.7 V. The solver would
 feed a net over every block pin, and the M7 straps are pins over their
 whole length, so the script redraws them as wires and marks only the feed
 points as pins: the strap ends on the north and south edges, and the points

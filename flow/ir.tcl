@@ -2,6 +2,13 @@
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
 read_db $out/placed.odb
+
+# Connect the supply pins of cells that placement repair added
+# Buffers from repair_design and repair_timing have no supply net until the route stage connects
+# them, and the solver would leave their power out (ir-2).
+global_connect
+
+# Read the typical views and estimate the wires
 read_kit_corner TT
 read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
