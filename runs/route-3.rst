@@ -65,3 +65,11 @@ places afterwards, which was not explained. A second trial without the
 setup repair reached the detailed router and was stopped there, to free
 memory for the sign-off run. The routed database therefore went to
 sign-off without an ECO (run signoff-2).
+
+A third trial, after the sign-off run, put ``repair_design`` ahead of the
+hold repair and left out the setup repair. It inserted 37 buffers in 48
+nets, after which setup read -150.21 ps with the changed nets on
+global-route parasitics, and then 2,652 hold buffers. Its detailed route
+stopped in the first pass with DRT-1231, a scan enable pin
+(``ldpc_out.skid_llr[113]_reg/SE``) without an access point. Whether the
+repair had changed that net was not checked.
