@@ -212,10 +212,10 @@ Routing
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
 layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules and setup
 on global-route parasitics and legalizes. Hold is repaired after the clock
-tree and by the ECO on the extracted routed design, since on global-route
-parasitics its repair made no progress in half an hour (run grt-5). The make rule fails on any
-overflow in the final congestion report. ``flow/route.tcl`` runs the
-detailed router, fills the rows with decap and filler cells, checks
+tree and not here, since on global-route parasitics its repair made no
+progress in half an hour (run grt-5). The make rule fails on any
+overflow in the final congestion report. ``flow/route.tcl`` runs five passes of the
+detailed router (``ROUTE_ITERATIONS`` 4), fills the rows with decap and filler cells, checks
 antennas (the kit states no antenna rules), and writes ``routed.odb``
 before any extraction, since extraction drops the router's patches from
 the database. The fill comes after routing, as in the platform's own flow,
@@ -238,6 +238,11 @@ locks every placed cell, and repairs hold with a margin of
 move in legalization. The wires of every net whose pins changed or moved
 are removed, and the detailed router routes them again before the rows are
 filled. The stage writes ``final.odb``, ``final.def`` and ``final.v``.
+
+``ECO_ROUNDS`` is 0 at present, and the stage then writes the routed
+database as it is. On the route-3 database the round stopped in its setup
+repair (RSZ-0074), and without the setup repair its detailed route stopped
+on a scan enable pin without an access point (DRT-1231).
 
 GDS and views
 ~~~~~~~~~~~~~
