@@ -73,3 +73,11 @@ global-route parasitics, and then 2,652 hold buffers. Its detailed route
 stopped in the first pass with DRT-1231, a scan enable pin
 (``ldpc_out.skid_llr[113]_reg/SE``) without an access point. Whether the
 repair had changed that net was not checked.
+
+A fourth trial started from that trial's repaired database, took the
+wires off the net at that pin and ran the router again. Its first two
+passes left 11,752 and 2,326 violations, and the third stopped with
+DRT-1231 at a scan input (``turbo_out.band_half[0].band_stream[0].inner[1679]_reg/SI``).
+A script that takes the wires off such a net and routes again restarts the
+router's passes each time, so the ECO needs the pins without access found
+before its detailed route.
