@@ -45,7 +45,7 @@ reason = "two-flop synchronizers of the request level, the core state (two level
 scheme = "reset"
 from = ["rst_n"]
 to = ["reset_sync.reset_stage_reg"]
-reason = "the core reset is asserted asynchronously and released through rdm_reset_sync"
+reason = "rdm_reset_sync samples the core reset on clk with two plain flops, so the reset asserts and releases on clock edges; no flop of the core sees rst_n directly"
 
 [[crossing]]
 scheme = "reset"
