@@ -2,6 +2,7 @@
 #
 #   make kit              run-time ASAP7 kit without M8, M9, V7 and V8
 #   make synth            synthesis at SS
+#   make cells-by-unit    synthesized cells split by unit
 #   make scan             scan flop swap
 #   make floorplan        core, macros, pins, rows and taps
 #   make pdn              power grid
@@ -36,7 +37,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth cells-by-unit scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -82,6 +83,9 @@ $(F)/synth.v: $(F)/inputs/synth.sha $(F)/kit/done
 	$(call timed,synth,yosys -q -l $(F)/logs/synth_yosys.log -c flow/synth.tcl && python3 flow/synth_report.py)
 
 synth: $(F)/synth.v
+
+cells-by-unit: $(F)/synth.v
+	python3 scripts/cells_by_unit.py $(F)/synth.v | tee $(F)/synth_units.txt
 
 # Scan swap
 $(F)/inputs/scan.sha: $(F)/inputs/synth.sha FORCE
