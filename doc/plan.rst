@@ -581,3 +581,98 @@ Register access (``rdm_cdc`` to ``rdm_tables``)
 Interrupt causes (core to ``rdm_cdc`` to ``rdm_ahb``)
   Four one-cycle pulses on ``clk`` (parity 0 done, parity 1 done,
   length error, prior error) become one-cycle pulses on ``hclk``.
+
+Size
+----
+
+The design synthesizes to about 100,000 standard cells with ``SOFT_BANKS``
+12, and the plan is sized for that figure. Run synth-7 gives 100,098 cells
+beside the 12 soft banks and 2 descriptor tables: 29,944 flip-flops, 347
+clock gates, 9,934 buffers, 59,872 logic cells and one tie cell. The first
+plan's 50,000 cells (about 14,000 flip-flops and 36,000 other cells) was an
+estimate that left out the turbo band buffer and the bank crossbars.
+Nothing is added or taken out of the design to move the count. Sign-off's
+size check allows 1.5 times the planned size.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The table splits the synth-7 netlist by unit, in data-flow order. Other
+cells are logic, buffers, clock gates and the tie cell. The macros are not
+counted. The soft banks belong with the address and write crossbar and the
+descriptor tables with the core tables.
+
+====================================================  ==========  ===========  =======
+Unit                                                  Flip-flops  Other cells  Total
+====================================================  ==========  ===========  =======
+``rdm_passthru``                                      514         514          1,028
+``rdm_input``                                         4,546       8,420        12,966
+``rdm_addr_ldpc``                                     805         4,658        5,463
+``rdm_addr_turbo``                                    202         1,702        1,904
+``rdm_arbiter``, grants, remap, clear and scoreboard  2,788       10,473       13,261
+``rdm_arbiter``, address and write crossbar           0           2,576        2,576
+``rdm_arbiter``, read crossbar                        0           3,996        3,996
+``rdm_combiner``                                      1,050       4,769        5,819
+``rdm_ldpc_out``                                      2,498       5,916        8,414
+``rdm_turbo_out``, band buffer                        12,288      15,872       28,160
+``rdm_turbo_out``, reads, queue, prior add, output    1,648       5,973        7,621
+``rdm_harq``                                          172         817          989
+``rdm_ahb``                                           63          267          330
+``rdm_cdc``                                           125         332          457
+``rdm_tables``                                        3,243       3,820        7,063
+``rdm_reset_sync``                                    2           2            4
+top level, ``scan_out`` held low                      0           47           47
+Total                                                 29,944      70,154       100,098
+====================================================  ==========  ===========  =======
+
+The band buffer and the two crossbars take 34,732 cells, more than two
+thirds of the first estimate. Each of the band buffer's 12,288 flip-flops
+selects between the row below and the column to the right, and those of row
+15 and column 15 also take the loaded words, which costs about 1.3 other
+cells a flip-flop. The read crossbar merges 12 banks into three 128-bit
+read ports in two channels, and the address and write crossbar steers the
+grants, rows and write data to each bank. Of the arbiter's own flip-flops, 2,256 hold the scoreboard's eight
+entries.
+
+How the split is made
+~~~~~~~~~~~~~~~~~~~~~
+
+The synthesis report counts the flat netlist as a whole, so the split comes
+from the netlist. ``make cells-by-unit`` runs ``scripts/cells_by_unit.py``
+on ``synth.v`` and fails unless the units add up to the report's cells and
+flip-flops. The script sorts cells by instance name prefix as follows.
+
+- Flip-flops, clock gates and macros keep their hierarchical names through
+  the flat synthesis (for example
+  ``turbo_out.band_half[0].band_stream[0].bottom_high[10]_reg`` and
+  ``arbiter.g_bank[3].soft_bank.macro``), and the first part of the name is
+  the unit. A few prefixes below a unit get rows of their own:
+  ``input_stage.ldpc_walk``, ``input_stage.turbo_walk``,
+  ``turbo_out.band_half`` and ``arbiter.g_bank``.
+- ABC renames the logic cells. A logic cell that drives a net with a
+  hierarchical name takes that net's unit. The read crossbar is found this
+  way, from the kept nets ``arbiter.channel_combiner_data`` and
+  ``arbiter.channel_fetch_data`` and the arbiter's outputs
+  ``arbiter.combiner_read_data`` and ``arbiter.read_data``.
+- Every other logic cell takes the unit that holds most of its loads,
+  worked back from the registers, macros and named nets until nothing
+  changes. Logic is therefore counted with the register that it computes.
+- The 765 cells left after that lead only to output ports (508 of them are
+  inverters), and they take the unit of their drivers. The 47 cells that
+  reach no unit are the tie cell and the buffers that hold ``scan_out`` low
+  until the chains are stitched.
+
+The split agrees with the two formatters synthesized alone with their
+hierarchy kept in run synth-7, which gave 35,344 cells for
+``rdm_turbo_out`` and 8,100 for ``rdm_ldpc_out``, against 35,781 and 8,414
+here.
+
+After synthesis
+~~~~~~~~~~~~~~~
+
+The scan flip-flops that replace the plain ones are larger, so the
+synthesized cells take 16,095 um2 and the cells with scan flip-flops
+18,655 um2. With the 17,576 um2 of macros at 50% starting utilization and 1.6
+tall to 1 wide, the core is 213 x 341 um (72,684 um2). Placement repair,
+the clock tree and hold repair add buffers, and the routed design of run
+signoff-2 holds 108,438 standard cells, not counting taps, fill and decaps.
