@@ -15,6 +15,7 @@
 #   make eco              timing ECO on the extracted routed design, the final database and netlist
 #   make gds              GDS with the kit's layer map
 #   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
+#   make picture          the README's picture of the final database
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
 #   make ci-flow          the flow's CI part, with its checks
@@ -37,7 +38,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth cells-by-unit scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth cells-by-unit scan floorplan pdn place stitch cts grt route eco gds views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -197,6 +198,10 @@ $(F)/views/done: $(F)/final.gds
 	@touch $@
 
 views: $(F)/views/done
+
+# Layout picture for the README
+picture: $(F)/final.odb
+	$(OPENROAD_PYTHON) scripts/picture.py $(F)/final.odb runs/routed.png
 
 # Full sign-off and the own checks of the targets that it does not measure, outside CI.
 # Every check runs, and the target fails at the end if any of them failed.
