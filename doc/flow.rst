@@ -172,11 +172,12 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
    clock, enable and test enable.
 3. It cuts the free registers into groups alike and drives each from a
    leaf buffer, ``CLOCK_LEAF_BUFFER``, whose delay matches the clone's.
-4. It hangs these drivers on a tree of ``CLOCK_TREE_LEVELS`` + 1 levels of
-   ``BUFx24`` nodes. Each node splits its drivers into four quarters of
-   equal count, across the longer side twice, and stands at their centre,
-   so that the 64 taps carry 44 or 45 drivers each. A buffer at the ``clk``
-   port drives the root.
+4. It hangs these drivers on a tree of ``BUFx24`` nodes. Each level has
+   the fanout that ``CLOCK_TREE_FANOUTS`` gives it (4, 4 and 4 from the
+   root down). A node splits its drivers into that many groups of equal
+   count, halving them across the longer side each time, and stands at
+   their centre, so that the 64 taps carry 44 or 45 drivers each. A buffer
+   at the ``clk`` port drives the root.
 
 The tree builder then builds only the tree of ``hclk``, and repairs the
 long clock wires. Each SRAM hangs on a clock buffer of its own, driven from

@@ -2,7 +2,7 @@
 #
 # Every register of clk sits one driver below a tap: a clone of its clock gate, or a leaf
 # buffer for the free registers. The drivers hang on a tree of equal depth whose nodes split
-# the drivers into quarters of equal count, so that every tap carries about the same load.
+# the drivers into groups of equal count, so that every tap carries about the same load.
 # The tree builder then builds only the fabric clock's tree (cts-6).
 
 set block [ord::get_db_block]
@@ -193,25 +193,37 @@ foreach item $drivers {
 }
 puts "cts: $leaf_count leaf buffers, [llength $drivers] drivers below the taps"
 
+# Split located pins into a power of two of groups of equal count
+proc split_groups {items count} {
+    if {$count <= 1} {
+        return [list $items]
+    }
+    set groups {}
+    foreach half [bisect $items] {
+        lappend groups {*}[split_groups $half [expr {$count / 2}]]
+    }
+    return $groups
+}
+
 # Build the tree of equal depth over the drivers
+# Each node stands at the centre of its drivers and splits them into as many groups of equal
+# count as its level's fanout, so that every tap carries about the same load.
 set node_master [$db findMaster $::env(CLOCK_NODE_BUFFER)]
 set ::node_count 0
 set ::taps {}
-proc build_node {items depth input} {
+proc build_node {items fanouts input} {
     lassign [centroid $items] x y
     set net [place_clock_cell $::node_master "clock_node_$::node_count" $x $y $input]
     incr ::node_count
-    if {$depth == 0} {
+    if {![llength $fanouts]} {
         foreach item $items {
             [lindex $item 0] connect $net
         }
         lappend ::taps [list $net $x $y [llength $items]]
         return
     }
-    foreach half [bisect $items] {
-        foreach quarter [bisect $half] {
-            build_node $quarter [expr {$depth - 1}] $net
-        }
+    foreach group [split_groups $items [lindex $fanouts 0]] {
+        build_node $group [lrange $fanouts 1 end] $net
     }
 }
 
@@ -231,7 +243,7 @@ for {set step 1} {$step <= $steps} {incr step} {
         [expr {int($x + ($root_x - $x) * $fraction)}] [expr {int($y + ($root_y - $y) * $fraction)}] $net]
     incr ::node_count
 }
-build_node $drivers $::env(CLOCK_TREE_LEVELS) $net
+build_node $drivers $::env(CLOCK_TREE_FANOUTS) $net
 set loads [lsort -integer [lmap tap $::taps {lindex $tap 3}]]
 puts "cts: $::node_count tree buffers, [llength $::taps] taps with [lindex $loads 0] to [lindex $loads end] drivers"
 

@@ -44,7 +44,8 @@ export FLOW_SDC_MODE     = flow
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER   = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-export CLOCK_TREE_LEVELS    = 3
+# Fanout of each tree level from the root down, each a power of two
+export CLOCK_TREE_FANOUTS   = 4 4 4
 export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 200
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
