@@ -485,9 +485,77 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 straps, and M6 and M7 straps on at most 25%
-of their tracks. It is fed at the strap ends on all four edges. The static
-drop limit is 3% per rail, with 3 mW per soft bank and 1 mW per descriptor
-table assumed.
+of their tracks. It meets the chip's M6 and M7 mesh at the strap ends on all
+four edges, and the chip feeds it through flip-chip bumps on its M7 straps.
+The static drop limit is 3% per rail, with 3 mW per soft bank and 1 mW per
+descriptor table assumed.
+
+Bump feed
+~~~~~~~~~
+
+Nothing lies above M7 on the seven-layer stack, so the power bumps land on
+the block's M7 straps. They form a square lattice centred on the die, with
+VDD and VSS alternating as on a checkerboard and VDD at the south-west site.
+The pitch is the distance between neighbouring bumps along x and y, so two
+bumps of one net lie the pitch times 1.414 apart, which must be at least
+50 um. Each site moves along x onto the nearest M7 strap of its net, at
+most 2.7 um away. Fed only at the strap ends, the block drops 9.61% on VDD
+and 9.26% on VSS at placement (run ir-2), so the chip must give it the bumps.
+
+Sign-off's power on the workload is 110.95 mW at TT and 0.7 V, 79.87 mW of
+it in the 14 SRAMs. Each rail therefore carries 158.5 mA, or 2.11 uA per
+um2 over the 217.3 by 345.6 um die, and a bump of one net serves an area of
+twice the square of the pitch. Each net has one 0.544 um strap every 5.4 um on M7
+(north to south) and on M6 (east to west). At the kit's 0.401 and 0.380
+ohm a square, that makes a sheet of 3.98 ohm a square north to south and
+3.77 east to west for each net, or 3.87 taken together. The M5 straps
+(0.12 um every 2.7 um, 10.4 ohm a square) run only among the cells and are
+left out.
+
+A square array of feeds spaced s apart on a sheet of R ohm a square, each
+feed giving a current I that the cells draw evenly, drops
+
+.. math::
+
+   \Delta V = \frac{I R}{2\pi} \left( \ln \frac{s}{r0} - 0.94 \right)
+
+from a feed to the farthest point. On a mesh of 5.4 um the feed radius
+r0 is about a fifth of the mesh, 1.1 um. Below M6 the cells add
+5.4 mV, which sign-off measures when it feeds the M7 straps over their
+whole length (run signoff-2). The limit is 3% of 0.7 V, 21 mV. Sign-off's
+IR check then measured each pitch with the lattice from
+``scripts/bump_lattice.py`` (run ir-3).
+
+=========  =====  ============  ===========  ===========  =============  =============
+Pitch      Bumps  Same net      Current a    Estimate     VDD measured   VSS measured
+(um)       a net  (um apart)    bump (mA)    (mV)         (mV)           (mV)
+=========  =====  ============  ===========  ===========  =============  =============
+43.2       20     61.1          7.93         20.6         24.2 (3.46%)   24.8 (3.55%)
+38.4       27     54.3          5.87         16.2         21.6 (3.08%)   19.2 (2.74%)
+36.0       30     50.9          5.28         14.9         17.7 (2.53%)   19.0 (2.71%)
+=========  =====  ============  ===========  ===========  =============  =============
+
+The estimate is 4 to 5 mV low, mostly because of the two descriptor
+tables. Each draws about 4 mW on 16.72 by 21.6 um, seven times the die's
+mean density, through its own thin M5 straps, and at 43.2 and 38.4 um both
+rails were worst there. At 36 um a VDD bump lands on the west edge of descriptor
+table 1, VDD is worst at a clock buffer at (45.0, 240.6) um, and VSS is
+still worst at the table.
+
+The feed is therefore a 36 um lattice, six columns by ten rows, with 30
+bumps of each net 50.9 um apart. It keeps both rails within 3% with 2 mV
+to spare. Of the pitches measured it is the largest that passes, and the
+next, 38.4 um, misses by 0.08% on VDD. Because the descriptor tables decide
+the margin, a chip that moves the lattice against the block must measure
+the drop again. To write the lattice into ``signoff/rdm.toml``, run from
+the repository root::
+
+    openroad -python scripts/bump_lattice.py --pitch 36
+
+The script reads ``build/flow/final.odb`` and replaces the ``[power]``
+block between its marker comments. It stops on a pitch that puts bumps of
+one net under 50 um apart and on a site with no strap of its net within
+reach.
 
 Units
 -----
