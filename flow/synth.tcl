@@ -30,17 +30,43 @@ read_slang -D SYNTHESIS --ignore-assertions --top $::env(DESIGN) {*}$::env(RTL_F
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 
-# Elaborate flat without the adder map or ABC
+# Elaborate flat
+# Keep don't-care power-up values in every optimization (-keepdc) and recode no
+# state machine. Otherwise Yosys drops flops whose input is constant once loaded,
+# merges flops with equal inputs and re-encodes state registers, and the rtl
+# proof can no longer pair them with the RTL's registers.
 puts "synth: elaborating flat"
-set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -top $::env(DESIGN) -run :fine -noabc {*}$extra_map
-synth -top $::env(DESIGN) -run fine: -noabc {*}$extra_map
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+
+# Map to generic gates with the adder map, without ABC
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check -top $::env(DESIGN)
+check
 chformal -remove
 delete t:\$print
 
 # Name flops after their outputs
 yosys rename -wire -suffix _reg t:*DFF*
-opt -purge
+opt -purge -keepdc
 
 # Map flops to scan-twinned cells
 puts "synth: mapping flops"
