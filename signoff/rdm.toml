@@ -61,8 +61,3 @@ reason = "the access fields are held on hclk from the start of an access until t
 scheme = "qualified"
 from = ["cdc.result_rdata[*]_reg", "cdc.result_error_reg"]
 reason = "the result is held on clk from the core's DONE until the next access, and the AHB slave samples it only with the synchronized DONE state"
-
-# Registers that synthesis removes or merges
-[[retimed]]
-registers = ["ldpc_out.last_circulant", "input_stage.fill_beat_last", "input_stage.half_full", "ldpc_out.tag", "turbo_out.tag", "turbo_out.systematic_size", "turbo_out.fill_phase"]
-reason = "synthesis drops the constant bits of last_circulant and fill_beat_last, merges bits that always equal another register's, and recodes the fill_phase state machine one-hot; the proof leaves the two half_full flops unpaired although they keep their names"
