@@ -66,6 +66,17 @@ a ``DFFHQNx1`` or ``DFFLQNx1`` and the only clock gates are the ones that
 a ``_reg`` suffix. ``synth_cells.txt`` counts cells by kind and Vt, and the
 stage fails when SLVT is over 35% of cells.
 
+Every register of the RTL keeps its own flop, name and encoding. The script
+runs Yosys's generic passes one by one with ``-keepdc`` and without ``fsm``,
+because the ``synth`` command would drop flops that hold a constant once
+loaded (bits 0 to 3 of ``last_circulant``), merge flops with equal inputs
+(bit 7 of each formatter's ``tag`` with its ``parity``) and recode six state
+machines one-hot. Those registers would then have no partner of their name,
+and sign-off's rtl check would leave much of the design behind them to
+random cycles. With every register kept, the check proves the whole design
+and needs no ``[[retimed]]`` entry. The kept flops and the binary state
+encodings together add four flops (run equiv-1).
+
 Scan swap
 ~~~~~~~~~
 
