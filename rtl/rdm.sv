@@ -387,6 +387,7 @@ module rdm #(
   rdm_harq harq (
     .clk             (clk),
     .reset           (reset),
+    .test_enable     (scan_en),
     .accept_valid    (accept_fire),
     .accept_slot     (accept_slot),
     .accept_tag      ({accept_block.parity, accept_block.index}),

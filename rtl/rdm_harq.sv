@@ -5,6 +5,7 @@ module rdm_harq
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              test_enable,
 
   // Acceptance order
   input  logic              accept_valid,
@@ -75,9 +76,19 @@ module rdm_harq
   logic       save_owner;
   logic [7:0] save_tag;
 
+  // Load port buffer
+  logic [1:0][127:0] entry_data;
+  logic [1:0][7:0]   entry_tag;
+  logic [1:0]        entry_first;
+  logic [1:0]        entry_last;
+  logic [1:0]        entry_full;
+  logic [1:0]        full_next;
+  logic              write_entry;
+  logic              read_entry;
+  logic              load_room;
+
   // Load port discard after reset
   logic discarding;
-  logic discard_seen;
   logic error_pulse;
 
   // Record each accepted block
@@ -106,56 +117,115 @@ module rdm_harq
 
   assign start_grant = grant;
 
-  // Pass the load port to the load-turn formatter
-  // prior_take acts as the formatter's ready for a prior beat and does not
-  // depend on prior_valid, so harq_ld_ready has no path from harq_ld_valid.
+  // Load each free entry from the port through a clock gate
+  // A free entry follows the port in every cycle, so that the gate enable
+  // comes from a flop and harq_ld_valid, which arrives at mid-cycle, stays
+  // off the gate.
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_clock;
+
+    rdm_clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (!entry_full[index]),
+      .test_enable(test_enable),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data[index] <= harq_ld_data;
+      entry_tag[index] <= harq_ld_tag;
+      entry_first[index] <= harq_ld_first;
+      entry_last[index] <= harq_ld_last;
+    end
+  end
+
+  // Present the oldest entry
+  logic       head_valid;
+  logic [7:0] head_tag;
+  logic       head_first;
+  logic       head_last;
+
+  assign head_valid = entry_full[read_entry];
+  assign head_tag = entry_tag[read_entry];
+  assign head_first = entry_first[read_entry];
+  assign head_last = entry_last[read_entry];
+
+  // Pass the oldest entry to the load-turn formatter
   logic load_ready;
   logic load_taken;
   logic load_done;
 
   assign load_ready = load_active && prior_take[load_owner];
-  assign load_taken = harq_ld_valid && load_ready && !discarding;
+  assign load_taken = head_valid && load_ready && !discarding;
   assign load_done = load_taken && prior_take_last[load_owner];
 
   always_comb begin
     for (int unit = 0; unit < 2; unit++) begin
-      prior_valid[unit] = harq_ld_valid && load_active && (load_owner == 1'(unit)) && !discarding && !reset;
+      prior_valid[unit] = head_valid && load_active && (load_owner == 1'(unit)) && !discarding && !reset;
     end
   end
 
-  assign prior_data = harq_ld_data;
+  assign prior_data = entry_data[read_entry];
 
-  // Discard at half rate until a first beat shows
-  // The port is sampled one cycle and taken the next, so a beat with
-  // harq_ld_first is never taken by the discard and ready never waits on valid.
-  logic discard_ready;
+  // Discard entries until a first beat shows
+  logic discard_taken;
 
-  assign discard_ready = discarding && discard_seen;
+  assign discard_taken = head_valid && discarding && !head_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       discarding <= 1'b1;
-      discard_seen <= 1'b0;
-    end else begin
-      if (discarding && harq_ld_valid && harq_ld_first) begin
-        discarding <= 1'b0;
-      end
-      discard_seen <= discarding && harq_ld_valid && !harq_ld_first && !discard_ready;
+    end else if (head_valid && head_first) begin
+      discarding <= 1'b0;
     end
   end
 
-  assign harq_ld_ready = (discarding ? discard_ready : load_ready) && !reset;
+  // Fill and empty the entries in turn
+  logic push;
+  logic pop;
+
+  assign push = harq_ld_valid && harq_ld_ready;
+  assign pop = load_taken || discard_taken;
+
+  always_comb begin
+    full_next = entry_full;
+    if (pop) begin
+      full_next[read_entry] = 1'b0;
+    end
+    if (push) begin
+      full_next[write_entry] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_full <= '0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+      load_room <= 1'b1;
+    end else begin
+      entry_full <= full_next;
+      write_entry <= write_entry ^ push;
+      read_entry <= read_entry ^ pop;
+      load_room <= !(full_next[0] && full_next[1]);
+    end
+  end
+
+  // Drive the ready from the room flop
+  // The port's 470 ps output budget leaves room for one gate behind a flop
+  // at SS, so only the core reset, itself a flop, gates the room flop.
+  assign harq_ld_ready = load_room && !reset;
 
   // Check the framing of each taken prior beat
   logic framing_wrong;
 
-  assign framing_wrong = load_first ? (!harq_ld_first || (harq_ld_tag != load_tag)) : harq_ld_first;
+  assign framing_wrong = load_first ? (!head_first || (head_tag != load_tag)) : head_first;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       error_pulse <= 1'b0;
     end else begin
-      error_pulse <= load_taken && (framing_wrong || (harq_ld_last != prior_take_last[load_owner]));
+      error_pulse <= load_taken && (framing_wrong || (head_last != prior_take_last[load_owner]));
     end
   end
 
