@@ -46,7 +46,7 @@ Port               Dir  Width  Clock   Meaning
 ``turbo_tag``      out  8      clk     the block's tag
 ``turbo_last``     out  1      clk     last beat of the block
 ``harq_ld_valid``  in   1      clk     prior beat valid
-``harq_ld_ready``  out  1      clk     prior beat taken
+``harq_ld_ready``  out  1      clk     load buffer has room, from a flip-flop
 ``harq_ld_data``   in   128    clk     prior, in the output beat's lane layout
 ``harq_ld_tag``    in   8      clk     tag of the block the prior is for
 ``harq_ld_first``  in   1      clk     first beat of a block's prior
@@ -112,12 +112,39 @@ HARQ load and save
 
 The load stream carries the priors of the blocks that ask for one, whole
 blocks in acceptance order across both codes. The block takes the stream's
-beats one for one with its output beats, and each formatter holds one load
-beat ahead of its output. ``harq_ld_ready`` is therefore high for the first
-beat of a block once the block has its HARQ turn, which can be well before
-its first output beat, and after that only in a cycle in which an output
-beat moves on and frees the held beat, or while the input discards. After the core reset the load stream discards beats until one
-carries ``harq_ld_first``.
+beats one for one with its output beats. A buffer of two entries takes the
+beats at the port, and the formatter that holds the HARQ turn takes them
+from the buffer and holds one beat ahead of its output. With
+``harq_ld_valid`` held high and the decoder taking a beat every cycle,
+``harq_ld_ready`` stays high and a beat transfers on every cycle.
+
+``harq_ld_ready`` is driven by a flip-flop and gated only by the core reset,
+so no input reaches it in the same cycle. Its value in a cycle follows from
+the buffer after the edge that starts the cycle:
+
+===============================  =================
+Buffer after the edge            ``harq_ld_ready``
+===============================  =================
+at least one entry free          high
+both entries full                low
+any, while the core is in reset  low
+===============================  =================
+
+Ready therefore falls in the cycle after a beat fills the second entry while
+no beat leaves, and rises in the cycle after a beat leaves a full buffer.
+The buffer takes beats whether or not a block has its HARQ turn, so up to
+two beats wait there for the next block with a prior, and up to three beats
+of a block are inside ``rdm`` ahead of the output beat that uses them. A
+beat reaches the formatter at the earliest in the cycle after the edge at
+which the port takes it. A block whose first prior beat already waits in
+the buffer when it gets its turn takes that beat in the first cycle of the
+turn.
+
+After the core reset the buffer is empty, and ``harq_ld_ready`` is high
+from the second ``clk`` edge after ``rst_n`` rises. The beats that the
+buffer held are lost with the blocks in flight. The buffer then discards
+beats, one a cycle, until one carries ``harq_ld_first``, and keeps that
+beat.
 
 The save stream carries the output beats of the blocks that ask for a save,
 in the same order. ``harq_sv_first`` and ``harq_sv_last`` frame each block.
@@ -275,7 +302,8 @@ a first beat of an unarmed or closed parity  waits at the input
 a write to an armed parity                   ERROR, nothing changes
 a write to ARM of an armed parity            ERROR, nothing changes
 a descriptor read between its two halves     returns the committed entry, not the staged half
-a prior for a block that asked for none      not taken; it waits for the next block with a prior
+a prior for a block that asked for none      held in the load buffer for the next block with a
+                                             prior; at most two beats are taken ahead
 a block with prior behind one without        the block without prior does not wait for the stream
 a core access during the core reset          ERROR, also for one already waiting
 an access in the first hclk cycle after the  taken
