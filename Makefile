@@ -5,7 +5,8 @@
 #   make scan             scan flop swap
 #   make floorplan        core, macros, pins, rows and taps
 #   make pdn              power grid
-#   make place            global placement, repair and detailed placement
+#   make global-place     global placement
+#   make place            placement repair and detailed placement
 #   make ir               static IR drop at placement
 #   make stitch           scan chains stitched by placement
 #   make cts              clock tree, setup and hold repair
@@ -36,7 +37,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth scan floorplan pdn global-place place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -54,6 +55,12 @@ define record
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+endef
+
+# Fail a stage whose log shows a constraint that matches nothing
+define constraints_matched
+	@if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(F)/logs/$(1).log; then \
+	   echo "$(1): FAIL, a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
 # Run a stage, log it and note its time
@@ -110,14 +117,23 @@ $(F)/pdn.odb: $(F)/inputs/pdn.sha $(F)/floorplan.odb
 
 pdn: $(F)/pdn.odb
 
-# Placement
-$(F)/inputs/place.sha: $(F)/inputs/pdn.sha FORCE
-	$(call record,$(F)/inputs/pdn.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+# Global placement
+$(F)/inputs/global_place.sha: $(F)/inputs/pdn.sha FORCE
+	$(call record,$(F)/inputs/pdn.sha flow/global_place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(F)/placed.odb: $(F)/inputs/place.sha $(F)/pdn.odb
+$(F)/global_placed.odb: $(F)/inputs/global_place.sha $(F)/pdn.odb
+	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call constraints_matched,global_place)
+
+global-place: $(F)/global_placed.odb
+
+# Placement repair and detailed placement
+$(F)/inputs/place.sha: $(F)/inputs/global_place.sha FORCE
+	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(F)/placed.odb: $(F)/inputs/place.sha $(F)/global_placed.odb
 	$(call timed,place,$(OPENROAD) flow/place.tcl)
-	@if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(F)/logs/place.log; then \
-	   echo "place: FAIL, a constraint matches nothing"; rm -f $@; exit 1; fi
+	$(call constraints_matched,place)
 
 place: $(F)/placed.odb
 
