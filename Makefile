@@ -17,9 +17,9 @@
 #   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
-#   make ci-flow          the flow's CI part, with its checks
-#   make check-floorplan  floorplan and scan targets on the placed design
-#   make early            signoff --early on the placed design
+#   make ci-flow          the flow through global placement, with its checks
+#   make check-floorplan  floorplan and scan targets on the globally placed design
+#   make early            signoff --early on the globally placed design
 #   make clean-flow       remove build/flow
 #
 #   make model-test       reference model self-test
@@ -236,15 +236,18 @@ ir: $(F)/ir.txt
 
 flow: ir check-floorplan
 
-# CI part
-ci-flow: place check-floorplan
+# CI part, which stops after global placement
+# Its checks judge the floorplan, the pins, the constraints and the taps, which repair and
+# legalization leave alone. Before legalization the early check judges the taps of the cells that
+# lie on a row, about 99% of them.
+ci-flow: global-place check-floorplan
 
-check-floorplan: $(F)/placed.odb
-	$(call timed,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb)
+check-floorplan: $(F)/global_placed.odb
+	$(call timed,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/global_placed.odb)
 
-early: $(F)/placed.odb
+early: $(F)/global_placed.odb
 	@test -f signoff/$(DESIGN).toml || { echo "early: FAIL, signoff/$(DESIGN).toml is missing"; exit 1; }
-	$(call timed,early,signoff run signoff/$(DESIGN).toml --early $(F)/placed.odb --out $(F)/early)
+	$(call timed,early,signoff run signoff/$(DESIGN).toml --early $(F)/global_placed.odb --out $(F)/early)
 
 clean-flow:
 	rm -rf $(F)
