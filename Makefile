@@ -254,22 +254,24 @@ clean-flow:
 
 # Reference model
 model-test:
-	python3 model/test_model.py
+	$(call timed,model_test,python3 model/test_model.py)
 
 cases:
 	python3 tests/gen_cases.py
 
 # Testbench, coverage and mutants under sign-off
+# The checks are named in a variable, since call would split its argument at their commas.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(call timed,bench,signoff run signoff/$(DESIGN).toml --only $(BENCH_CHECKS) --out build/signoff/bench)
 
 # Workload with eleven banks
 sim11:
-	bash scripts/sim11.sh
+	$(call timed,sim11,bash scripts/sim11.sh)
 
 # Four-state reset check
 xcheck: $(F)/synth.v
-	bash scripts/xcheck.sh $(F)/synth.v
+	$(call timed,xcheck,bash scripts/xcheck.sh $(F)/synth.v)
 
 # Model checking, outside CI
 model:
