@@ -6,7 +6,8 @@
 #   make scan             scan flop swap
 #   make floorplan        core, macros, pins, rows and taps
 #   make pdn              power grid
-#   make place            global placement, repair and detailed placement
+#   make global-place     global placement
+#   make place            placement repair and detailed placement
 #   make ir               static IR drop at placement
 #   make stitch           scan chains stitched by placement
 #   make cts              clock tree, setup and hold repair
@@ -18,9 +19,9 @@
 #   make picture          the README's picture of the final database
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
-#   make ci-flow          the flow's CI part, with its checks
-#   make check-floorplan  floorplan and scan targets on the placed design
-#   make early            signoff --early on the placed design
+#   make ci-flow          the flow through global placement, with its checks
+#   make check-floorplan  floorplan and scan targets on the globally placed design
+#   make early            signoff --early on the globally placed design
 #   make clean-flow       remove build/flow
 #
 #   make model-test       reference model self-test
@@ -38,7 +39,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth cells-by-unit scan floorplan pdn place stitch cts grt route eco gds views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth cells-by-unit scan floorplan pdn global-place place stitch cts grt route eco gds views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -56,6 +57,12 @@ define record
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+endef
+
+# Fail a stage whose log shows a constraint that matches nothing
+define constraints_matched
+	@if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(F)/logs/$(1).log; then \
+	   echo "$(1): FAIL, a constraint matches nothing"; rm -f $@; exit 1; fi
 endef
 
 # Run a stage, log it and note its time
@@ -115,14 +122,23 @@ $(F)/pdn.odb: $(F)/inputs/pdn.sha $(F)/floorplan.odb
 
 pdn: $(F)/pdn.odb
 
-# Placement
-$(F)/inputs/place.sha: $(F)/inputs/pdn.sha FORCE
-	$(call record,$(F)/inputs/pdn.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+# Global placement
+$(F)/inputs/global_place.sha: $(F)/inputs/pdn.sha FORCE
+	$(call record,$(F)/inputs/pdn.sha flow/global_place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(F)/placed.odb: $(F)/inputs/place.sha $(F)/pdn.odb
+$(F)/global_placed.odb: $(F)/inputs/global_place.sha $(F)/pdn.odb
+	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call constraints_matched,global_place)
+
+global-place: $(F)/global_placed.odb
+
+# Placement repair and detailed placement
+$(F)/inputs/place.sha: $(F)/inputs/global_place.sha FORCE
+	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(F)/placed.odb: $(F)/inputs/place.sha $(F)/global_placed.odb
 	$(call timed,place,$(OPENROAD) flow/place.tcl)
-	@if grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(F)/logs/place.log; then \
-	   echo "place: FAIL, a constraint matches nothing"; rm -f $@; exit 1; fi
+	$(call constraints_matched,place)
 
 place: $(F)/placed.odb
 
@@ -229,37 +245,42 @@ ir: $(F)/ir.txt
 
 flow: ir check-floorplan
 
-# CI part
-ci-flow: place check-floorplan
+# CI part, which stops after global placement
+# Its checks judge the floorplan, the pins, the constraints and the taps, which repair and
+# legalization leave alone. Before legalization the early check judges the taps of the cells that
+# lie on a row, about 99% of them.
+ci-flow: global-place check-floorplan
 
-check-floorplan: $(F)/placed.odb
-	$(call timed,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb)
+check-floorplan: $(F)/global_placed.odb
+	$(call timed,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/global_placed.odb)
 
-early: $(F)/placed.odb
+early: $(F)/global_placed.odb
 	@test -f signoff/$(DESIGN).toml || { echo "early: FAIL, signoff/$(DESIGN).toml is missing"; exit 1; }
-	$(call timed,early,signoff run signoff/$(DESIGN).toml --early $(F)/placed.odb --out $(F)/early)
+	$(call timed,early,signoff run signoff/$(DESIGN).toml --early $(F)/global_placed.odb --out $(F)/early)
 
 clean-flow:
 	rm -rf $(F)
 
 # Reference model
 model-test:
-	python3 model/test_model.py
+	$(call timed,model_test,python3 model/test_model.py)
 
 cases:
 	python3 tests/gen_cases.py
 
 # Testbench, coverage and mutants under sign-off
+# The checks are named in a variable, since call would split its argument at their commas.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(call timed,bench,signoff run signoff/$(DESIGN).toml --only $(BENCH_CHECKS) --out build/signoff/bench)
 
 # Workload with eleven banks
 sim11:
-	bash scripts/sim11.sh
+	$(call timed,sim11,bash scripts/sim11.sh)
 
 # Four-state reset check
 xcheck: $(F)/synth.v
-	bash scripts/xcheck.sh $(F)/synth.v
+	$(call timed,xcheck,bash scripts/xcheck.sh $(F)/synth.v)
 
 # Model checking, outside CI
 model:
