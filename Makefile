@@ -106,7 +106,7 @@ scan: $(F)/scan.odb
 
 # Floorplan
 $(F)/inputs/floorplan.sha: $(F)/inputs/scan.sha FORCE
-	$(call record,$(F)/inputs/scan.sha flow/floorplan.py flow/pin_order.py $(wildcard $(PIN_DIR)/*.txt),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) $(PIN_KEEPOUT_UM) $(TAP_DISTANCE_UM))
+	$(call record,$(F)/inputs/scan.sha flow/floorplan.py flow/pin_order.py $(wildcard $(PIN_DIR)/*.txt),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(MACRO_HALO_UM) $(PIN_KEEPOUT_UM) $(BANK_CHANNEL_UM) $(TAP_DISTANCE_UM))
 
 $(F)/floorplan.odb: $(F)/inputs/floorplan.sha $(F)/scan.odb
 	$(call timed,floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)

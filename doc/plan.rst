@@ -453,33 +453,68 @@ synchronizer's first stage. The synchronizer flip-flops stay in the chains.
 Floorplan
 ---------
 
-The core is about 180 um wide and 288 um tall (1.6 to 1), at 50% starting
-utilization. The banks stand in four columns of three, with pins facing two
-crossbar channels, and the combiner, arbiter and core tables in a spine
-between them. The descriptor tables sit at the south end of the spine.
+The core is 213.0 um wide and 341.3 um tall (1.6 to 1), at 50% starting
+utilization with the scan flops and the macros counted. The banks stand in
+four columns of three, with pins facing two crossbar channels, and the
+combiner, arbiter and core tables in a spine between them. The descriptor
+tables sit at the south end of the spine. The x positions below are those
+of the flow, from the die's west edge (217.3 um wide with its margins).
 
 =================  ========================================================
-x from west (um)   Contents
+x (um)             Contents
 =================  ========================================================
-0 to 16            demapper port, input stage, pass-through stage 1
-16 to 33           bank column A (mirrored, pins east)
-33 to 57           channel 1: crossbar for columns A and B
-57 to 74           bank column B (pins west)
-74 to 92           spine: arbiter, combiner, core tables, descriptor tables
-92 to 109          bank column C (mirrored, pins east)
-109 to 133         channel 2: crossbar for columns C and D
-133 to 150         bank column D (pins west)
-150 to 180         turbo band buffer, LDPC formatter, HARQ, pass-through 2
+0 to 23            demapper port, input stage, pass-through stage 1
+23 to 40           bank column A (mirrored, pins east)
+40 to 72           channel 1: crossbar for columns A and B
+72 to 89           bank column B (pins west)
+89 to 110          spine: arbiter, combiner, core tables, descriptor tables
+110 to 127         bank column C (mirrored, pins east)
+127 to 159         channel 2: crossbar for columns C and D
+159 to 175         bank column D (pins west)
+175 to 217         turbo band buffer, LDPC formatter, HARQ, pass-through 2
 =================  ========================================================
 
 Each crossbar channel merges the read data of its six banks for each of the
 three read ports (the combiner and the two formatter fetches) beside the
 bank pins, so that one 128-bit bus per port, not one per bank, crosses the
-bank columns. Over the banks only M6 runs east to west.
+bank columns.
 
 The HARQ ports are on the north edge, the AHB slave and crossing on the
 south edge. The fronthaul bus enters on the west and leaves on the east in
 one bit order, and crosses the die on M6.
+
+Row channels between the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only M5, M6 and M7 cross a bank, and M5 and M7 run north to south, so a
+column of three touching banks is a wall 252 um tall that east-west nets
+cross on M6 alone. In the first routed design (grt-6) the global router's
+demand on M6 over column B was 0.53 to 0.65 of the raw tracks, against
+about 0.75 left by the straps, or about 2,000 crossing nets. M5 beside the
+bank pins of column B, where those nets climb from M4, was at 0.95 to 1.09
+of its tracks, while M7 there stood at 0.4. The router took 1,266 nets
+round a column, by more than twice their box plus 50 um.
+
+The banks of each column therefore stand 10.8 um apart. Each channel holds
+8.8 um of rows between the keep-outs and gives east-west nets 225 tracks
+on M4 and about 126 free tracks on M6 with no climb beside the bank pins,
+so that the two channels of a column can take about 700 of the crossings,
+a third of column B's. The stack grows from 256.3 to 273.6 um and leaves
+33.8 um north and south of it. The outer banks move 8.6 um further from
+the middle row, which the read path's 100 ps of wire for up to 150 um
+covers.
+
+============================  ===========  ===========  ===========
+At global route               grt-6        10.8 um      17.3 um
+============================  ===========  ===========  ===========
+Overflow                      0            0            11
+Wire length                   1.90 m       1.86 m       2.35 m
+M3 / M6 usage                 55.8 / 30.3  52.1 / 27.8  60.8 / 32.8
+============================  ===========  ===========  ===========
+
+Channels of 17.3 um, with the descriptor tables moved out of the spine,
+overflowed; the strips north and south of the stack then held too little
+room for the logic that they carry (grt-7).
 
 Power
 -----

@@ -96,7 +96,12 @@ bank_height = banks[0].getMaster().getHeight() / dbu
 table_width = tables[0].getMaster().getWidth() / dbu
 table_height = tables[0].getMaster().getHeight() / dbu
 gap = snap(2 * halo + Y_GRID / 2, Y_GRID)
-stack = 3 * bank_height + 2 * gap
+# Open a row channel between the banks of each column
+# East-west nets cross a column of touching banks only on M6, and they climb to it beside the
+# bank pins, where the crossbar's own wires crowd M4 and M5 (grt-6). The channels give them M2,
+# M4 and M6 at every third of the column.
+channel = snap(float(os.environ["BANK_CHANNEL_UM"]), Y_GRID)
+stack = 3 * bank_height + 2 * channel
 bottom = margin + snap((height - stack) / 2, Y_GRID)
 
 
@@ -125,7 +130,7 @@ for strip, plan in PLAN_STRIPS:
 for number, bank in enumerate(banks):
     column = "ABCD"[number // 3]
     x = margin + snap(starts[column], X_GRID)
-    y = bottom + (number % 3) * (bank_height + gap)
+    y = bottom + (number % 3) * (bank_height + channel)
     place(bank, x, y, ORIENTS[column])
 
 # Put the descriptor tables at the south end of the spine

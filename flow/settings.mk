@@ -23,6 +23,8 @@ export CORE_ASPECT       = 1.6
 export CORE_MARGIN_UM    = 2.16
 export MACRO_HALO_UM     = 1.0
 export PIN_KEEPOUT_UM    = 3.0
+# Row channel between the banks of a column, for east-west nets (grt-7)
+export BANK_CHANNEL_UM   = 10.8
 export TAP_DISTANCE_UM   = 25
 export PIN_DIR           = flow/pins
 
