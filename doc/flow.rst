@@ -18,24 +18,25 @@ are in ``flow/rdm.sdc`` and the pin orders in ``flow/pins/``.
 Stages
 ------
 
-==================  =======================  ============================================================
-Target              Script                   Result in build/flow/
-==================  =======================  ============================================================
-``make kit``        ``flow/kit.py``          ``kit/`` (LEF, Liberty, layer map)
-``make synth``      ``flow/synth.tcl``       ``synth.v``, ``synth_cells.txt``
-``make scan``       ``flow/scan_swap.py``    ``scan.odb``, ``scan.v``
-``make floorplan``  ``flow/floorplan.py``    ``floorplan.odb``
-``make pdn``        ``flow/pdn.tcl``         ``pdn.odb``, ``pdn_share.txt``
-``make place``      ``flow/place.tcl``       ``placed.odb``, ``place_timing.txt``, ``placed.png``
-``make ir``         ``flow/ir.tcl``          ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
-``make stitch``     ``flow/scan_stitch.py``  ``stitched.odb``, ``scan_chains.txt``
-``make cts``        ``flow/cts.tcl``         ``cts.odb``, ``cts_timing.txt``
-``make grt``        ``flow/grt.tcl``         ``grt.odb``, ``grt_timing.txt``, ``grt_congestion.rpt``
-``make route``      ``flow/route.tcl``       ``routed.odb``, ``route_drc.rpt``
-``make eco``        ``flow/eco.tcl``         ``final.odb``, ``final.def``, ``final.v``, ``eco_timing.txt``
-``make gds``        ``def2stream.py``        ``final.gds``
-``make views``      ``flow/views.tcl``       ``views/`` (LEF, Liberty, SPEF, netlist, SDC)
-==================  =======================  ============================================================
+======================  ==========================  ============================================================
+Target                  Script                      Result in build/flow/
+======================  ==========================  ============================================================
+``make kit``            ``flow/kit.py``             ``kit/`` (LEF, Liberty, layer map)
+``make synth``          ``flow/synth.tcl``          ``synth.v``, ``synth_cells.txt``
+``make scan``           ``flow/scan_swap.py``       ``scan.odb``, ``scan.v``
+``make floorplan``      ``flow/floorplan.py``       ``floorplan.odb``
+``make pdn``            ``flow/pdn.tcl``            ``pdn.odb``, ``pdn_share.txt``
+``make global-place``   ``flow/global_place.tcl``   ``global_placed.odb``
+``make place``          ``flow/place.tcl``          ``placed.odb``, ``place_timing.txt``, ``placed.png``
+``make ir``             ``flow/ir.tcl``             ``ir.txt``, ``ir_VDD.csv``, ``ir_VSS.csv``
+``make stitch``         ``flow/scan_stitch.py``     ``stitched.odb``, ``scan_chains.txt``
+``make cts``            ``flow/cts.tcl``            ``cts.odb``, ``cts_timing.txt``
+``make grt``            ``flow/grt.tcl``            ``grt.odb``, ``grt_timing.txt``, ``grt_congestion.rpt``
+``make route``          ``flow/route.tcl``          ``routed.odb``, ``route_drc.rpt``
+``make eco``            ``flow/eco.tcl``            ``final.odb``, ``final.def``, ``final.v``, ``eco_timing.txt``
+``make gds``            ``def2stream.py``           ``final.gds``
+``make views``          ``flow/views.tcl``          ``views/`` (LEF, Liberty, SPEF, netlist, SDC)
+======================  ==========================  ============================================================
 
 ``make flow`` runs the stages through placement and IR drop with the floorplan
 check, and ``make signoff`` runs them all. ``make help`` lists
@@ -130,13 +131,15 @@ The stage fails on a supply pin without a net or a failed
 Placement
 ~~~~~~~~~
 
-``flow/place.tcl`` reads the SS views and ``flow/rdm.sdc`` in the flow's own
+Placement runs in two stages. ``flow/global_place.tcl`` reads the SS
+views and ``flow/rdm.sdc`` in the flow's own
 mode (``FLOW_SDC_MODE=flow``), which equals ``func`` except that ``scan_en``
 is left free with its shift-mode bound, because its 30,000 loads fit no
 943 ps budget. Clock wires are estimated on M5. The
 stage fails if ``check_setup`` finds an unconstrained endpoint, an unclocked
 register or a loop. It then runs global placement driven by timing and by
-routing congestion,
+routing congestion and writes ``global_placed.odb``. ``flow/place.tcl``
+reads that database with the same views and constraints and runs
 ``repair_design``, detailed placement, ``repair_timing`` and detailed
 placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
@@ -308,15 +311,16 @@ Continuous integration
 ----------------------
 
 ``make ci-flow`` runs set-up, synthesis, scan swap, floorplan, power grid
-and placement with the checks above, then ``scripts/check_floorplan.py``.
-That script holds the placed database and the settings to the targets
+and global placement with the settings of the full flow, then
+``scripts/check_floorplan.py`` on ``global_placed.odb``. That script holds
+the globally placed database and the settings to the targets
 below and fails on any miss.
 
 ===================================  ================================
 Target                               Checked on
 ===================================  ================================
 utilization 50% +/- 5 points         ``floorplan.odb``
-core aspect 1.6 +/- 5%               ``placed.odb``
+core aspect 1.6 +/- 5%               ``global_placed.odb``
 keep-out around every macro          placement blockages
 macro orientations and column order  soft banks and descriptor tables
 pins on the sides and layers listed  ``flow/pins/*.txt``
@@ -325,8 +329,10 @@ routing layers M2 to M7              ``flow/settings.mk``
 chains of at most 700 flops          scan ports, once stitched
 ===================================  ================================
 
-``make early`` runs ``signoff run signoff/rdm.toml --early`` on the placed
-database. Chain stitching, clock tree synthesis and routing are later
+``make early`` runs ``signoff run signoff/rdm.toml --early`` on the
+globally placed database, which judges taps only for the cells that
+already lie on a row (all but about 1% before legalization). Placement
+repair, chain stitching, clock tree synthesis and routing are later
 stages and run outside CI.
 
 Own checks
