@@ -9,8 +9,10 @@ below gives a case that failed on the plan, the change made, and the test or
 run that must cover it. Ids O1 to O5 come from the reading of ordinary
 operation, L1 to L5 from limits, errors and mode changes, and B1 to B5 from
 the budgets. R1 to R6 were found later by reading the plan against the
-specification, and M1 and M2 come from the Murphi models. T1 to T3 come
-from the review of the rebuilt turbo band buffer. The fix names the
+specification, and M1 and M2 come from the Murphi models. T1 to T3 come from
+the review of the rebuilt turbo band buffer. F1 to F6 come from the review
+of the revised floorplan, with the banks of each column 10.8 um apart, made
+from the requirements and the revised specification alone. The fix names the
 section of the specification that now states the rule. Runs named
 ``test=...`` are testbench runs. The table says which run covers a case, and
 the results are kept with the runs.
@@ -154,6 +156,36 @@ the results are kept with the runs.
      - The drain figure does not say where it counts from, and back-to-back K 6,144 blocks leave one per 1,663 cycles, not 1,537.
      - The start of the count, the first-beat latency and the back-to-back period are stated (Turbo buffer).
      - test=turbo_sizes (drain figure)
+   * - F1
+     - high
+     - The three banks of a column share one orientation, so each read-data bit has its pins on the two outer banks 189.6 um apart in y, and columns A and D put them 119 um apart in x. A combiner read register is therefore at least 94.8 + 59.5 = 154.3 um from one of them wherever it is placed, against the 150 um that the plan's 100 ps of wire covers (145.7 um before the revision), and the plan budgets no other part of the cycle.
+     - Register the merged read data of each crossbar channel inside that channel and select between the two channels after the register, which keeps the combine loop's cycle count and puts the farthest pin about 111 um away, or keep the gaps at 6.5 um or less. A new Timing budget section must derive the bank read from clock to output, wire, merge and setup at SS within 915 ps (Floorplan, Row channels between the banks).
+     - sign-off setup at SS with extracted parasitics (reads from the outer banks of columns A and D into the combiner), placed-design timing report of the same paths
+   * - F2
+     - high
+     - The one-cycle grant from registered requests and the write-back through the address and write crossbar drive the enables, rows and 128-bit write data of all twelve banks from the spine. A request or write-data register there is at least 154.3 um from the pins of an outer bank of column A or D, and the plan states no bound for these paths.
+     - Duplicate the registered requests and the write-back data for each crossbar channel, and place each copy with the grant logic of its six banks in that channel, which keeps the one-cycle grant and brings the farthest pin to about 111 um. The grant and write paths go into the timing budget of F1.
+     - sign-off setup at SS with extracted parasitics (grant and write paths to the outer banks of columns A and D), test=workload (cycle counts unchanged), combine_pipeline model
+   * - F3
+     - medium
+     - The read crossbar holds no flip-flops and both formatter fetch ports end in the east strip, so a fetch from an outer bank of column A crosses at least 135 um in x and 94.8 um in y, 229.8 um in one cycle, unless the data is registered on the way. The plan does not say where the read and clear interface spends its latency of at least two cycles.
+     - Register the read data of each fetch port in its crossbar channel or in the spine, and state the stage in Internal interfaces and in the timing budget.
+     - sign-off setup at SS with extracted parasitics (reads from column A into the formatters), test=ldpc_sizes and test=turbo_sizes (drain figures with the added stage)
+   * - F4
+     - medium
+     - The descriptor tables (16.72 by 21.6 um) fit the 21 um spine only one above the other, 43.2 um tall, but the strip south of the stack is now 33.8 um, so the upper table stands about 9.4 um beside the south banks of columns B and C (0.7 um before the revision). The 2.1 um slots on either side are closed by the 1 um keep-outs, which leaves no rows there for access to the table's side pins or for the spine's nets on M2 to M4 to the AHB slave and crossing below.
+     - Place both tables side by side in the strip south of the stack, below the spine and the south ends of columns B and C (33.4 um wide with a pin channel inside 55 um, 21.6 um tall inside 33.8 um), and give their positions and pin edges in the Floorplan section.
+     - floorplan script (macro positions and keep-outs), flow through global placement in CI (illegal macro), sign-off routing and DRC around the tables, the IR check of F5
+   * - F5
+     - medium
+     - The Bump feed figures (run ir-3, 19.0 mV on VSS at a descriptor table against 21 mV) were measured before the banks and the south strip moved, and the 2 mV margin is less than the 4 to 5 mV that the section puts down to the tables. Bumps of one net must stay 50 um apart, so no pitch below 35.4 um is allowed and the feed has no finer lattice to fall back on.
+     - Measure the 36 um lattice again on the revised placement, restate the table, and name a fallback within the 25% strap share for a rail that passes 21 mV (Bump feed).
+     - sign-off static IR drop with the 36 um lattice on the revised database, placed-design IR drop
+   * - F6
+     - low
+     - The revision was made to relieve M5 beside the bank pins of column B (0.95 to 1.09 of its tracks) and the 1,266 nets taken round a column, but the global-route table gives only overflow, wire length and M3 and M6 usage, and overflow was already 0 before. The section therefore does not show that the congestion it cites is gone.
+     - Add M5 usage at the bank pin edges of column B and the count of nets detoured round a column to the table, for both floorplans (Row channels between the banks).
+     - global route of the revised floorplan (M5 usage by region, detoured nets)
 
 Model checking
 --------------
