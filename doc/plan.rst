@@ -510,11 +510,17 @@ At global route               grt-6        10.8 um      17.3 um
 Overflow                      0            0            11
 Wire length                   1.90 m       1.86 m       2.35 m
 M3 / M6 usage                 55.8 / 30.3  52.1 / 27.8  60.8 / 32.8
+M5 beside column B's pins     0.95 to 1.1  0.94 to 1.1  n/a
+Nets detoured                 1,266        1,842        n/a
+Longest detour                584 um       476 um       n/a
+Setup WNS                     -301 ps      -75 ps       n/a
 ============================  ===========  ===========  ===========
 
-Channels of 17.3 um, with the descriptor tables moved out of the spine,
-overflowed; the strips north and south of the stack then held too little
-room for the logic that they carry (grt-7).
+The channels relieve M6 over the columns, but M5 beside the bank pins of
+column B stays full and more nets are detoured, though none as far as
+before, so the climb beside the pins is still the narrow point. Channels of
+17.3 um, with the descriptor tables moved out of the spine, overflowed
+(grt-7).
 
 Power
 -----
