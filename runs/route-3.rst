@@ -81,3 +81,12 @@ DRT-1231 at a scan input (``turbo_out.band_half[0].band_stream[0].inner[1679]_re
 A script that takes the wires off such a net and routes again restarts the
 router's passes each time, so the ECO needs the pins without access found
 before its detailed route.
+
+A later reading of the two databases (``openroad -python``, instance
+boxes and row neighbours) found ``ldpc_out.skid_llr[113]_reg`` at the
+same place, in the same orientation (MX at 175.338, 338.85 um) and between
+the same two flops in the routed database and in the ECO's database before
+its route. The lost access point therefore did not come from the ECO's
+placement of that cell or its neighbours. What covered it, a new wire of
+another net or the router's own pin access on a database that already
+holds routes, was not found.
