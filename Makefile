@@ -13,7 +13,7 @@
 #   make route            detailed route
 #   make eco              timing ECO on the extracted routed design, the final database and netlist
 #   make gds              GDS with the kit's layer map
-#   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
+#   make views            hand-off LEF, Liberty, SPEF, netlists and SDC
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
 #   make ci-flow          the flow's CI part, with its checks
@@ -184,12 +184,22 @@ $(F)/final.gds: $(F)/inputs/gds.sha $(F)/final.odb
 gds: $(F)/final.gds
 
 # Hand-off views
-# Each Liberty view is written in a session of its own, since with both corners loaded the fast
-# view takes the slow clock-to-output.
-$(F)/views/done: $(F)/final.gds
+# Each Liberty view is written in a session of its own, since with several corners loaded the
+# fast view takes the slow clock-to-output. The constraints' port budgets take a reference pin
+# at each corner's mean clock arrival, so each mode gets a resolved SDC for each corner.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+$(F)/inputs/views.sha: $(F)/inputs/gds.sha FORCE
+	$(call record,$(F)/inputs/gds.sha flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/kit.tcl $(SDC_FILE),$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(F)/views/done: $(F)/inputs/views.sha $(F)/final.gds
+	@rm -rf $(@D)
 	$(call timed,views,$(OPENROAD) flow/views.tcl)
-	$(call timed,views_slow,VIEW_CORNER=SS $(OPENROAD) flow/views_liberty.tcl)
-	$(call timed,views_fast,VIEW_CORNER=FF $(OPENROAD) flow/views_liberty.tcl)
+	$(call timed,views_liberty,for corner in $(VIEW_CORNERS); do echo "== Liberty at $$corner"; \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl; done)
+	$(call timed,views_sdc,for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo "== SDC of $$mode at $$corner"; \
+	    VIEW_MODE=$$mode CONSTRAINT_CORNER=$$corner $(OPENROAD) flow/views_sdc.tcl; done; done)
 	@touch $@
 
 views: $(F)/views/done
