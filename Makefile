@@ -191,7 +191,7 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 
 $(F)/inputs/views.sha: $(F)/inputs/gds.sha FORCE
-	$(call record,$(F)/inputs/gds.sha flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl flow/kit.tcl $(SDC_FILE),$(VIEW_CORNERS) $(VIEW_MODES))
+	$(call record,$(F)/inputs/gds.sha flow/views.tcl flow/views_kit.tcl flow/views_liberty.tcl flow/views_sdc.tcl $(SDC_FILE),$(VIEW_CORNERS) $(VIEW_MODES))
 
 $(F)/views/done: $(F)/inputs/views.sha $(F)/final.gds
 	@rm -rf $(@D)

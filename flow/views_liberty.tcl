@@ -1,9 +1,10 @@
 # Liberty view of rdm at one corner
 set out $::env(FLOW_DIR)
 set corner $::env(VIEW_CORNER)
-source flow/kit.tcl
+source flow/views_kit.tcl
 read_db $out/final.odb
-read_kit_corner $corner
+suppress_message STA 1212
+read_view_corner $corner $out/views_kit
 
 # Read the parasitics ahead of the constraints, as sign-off does
 read_spef $out/views/rdm_$corner.spef
@@ -16,6 +17,9 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# Write the model
+# write_timing_model leaves the derates out and gives each output one clock-to-output table,
+# which serves the earliest arrival as well as the latest (run views-1).
 set lib $out/views/rdm_$corner.lib
 write_timing_model -library_name rdm_$corner $lib
 

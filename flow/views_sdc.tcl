@@ -2,9 +2,10 @@
 set out $::env(FLOW_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(CONSTRAINT_CORNER)
-source flow/kit.tcl
+source flow/views_kit.tcl
 read_db $out/final.odb
-read_kit_corner $corner
+suppress_message STA 1212
+read_view_corner $corner $out/views_kit
 
 # Read the parasitics ahead of the constraints, as sign-off does
 read_spef $out/views/rdm_$corner.spef
