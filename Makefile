@@ -14,6 +14,7 @@
 #   make eco              timing ECO on the extracted routed design, the final database and netlist
 #   make gds              GDS with the kit's layer map
 #   make views            hand-off LEF, Liberty, SPEF, netlists and SDC
+#   make check-views      read the views back and compare the Liberty's port timing with the netlist's
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
 #   make ci-flow          the flow's CI part, with its checks
@@ -36,7 +37,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth scan floorplan pdn place stitch cts grt route eco gds views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth scan floorplan pdn place stitch cts grt route eco gds views check-views signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -203,6 +204,11 @@ $(F)/views/done: $(F)/inputs/views.sha $(F)/final.gds
 	@touch $@
 
 views: $(F)/views/done
+
+# Read every view back with a tool that consumes it
+VIEW_FOLDER ?= $(F)/views
+check-views: $(F)/views/done
+	$(call timed,check_views,bash scripts/check_views.sh $(F) $(VIEW_FOLDER))
 
 # Full sign-off and the own checks of the targets that it does not measure, outside CI.
 # Every check runs, and the target fails at the end if any of them failed.
