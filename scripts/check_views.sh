@@ -28,7 +28,7 @@ run() {
   local status=$?
   grep -E '^(check_|views_)' "$check/$log"
   if [ $status -ne 0 ]; then
-    tail -5 "$check/$log"
+    grep -v -E '^(check_|views_)' "$check/$log" | tail -5
     fail "$log ended with status $status"
   fi
 }
