@@ -34,7 +34,7 @@ Target              Script                   Result in build/flow/
 ``make route``      ``flow/route.tcl``       ``routed.odb``, ``route_drc.rpt``
 ``make eco``        ``flow/eco.tcl``         ``final.odb``, ``final.def``, ``final.v``, ``eco_timing.txt``
 ``make gds``        ``def2stream.py``        ``final.gds``
-``make views``      ``flow/views.tcl``       ``views/`` (LEF, Liberty, SPEF, netlist, SDC)
+``make views``      ``flow/views*.tcl``      ``views/`` (LEF, Liberty, SPEF, netlists, SDC)
 ==================  =======================  ============================================================
 
 ``make flow`` runs the stages through placement and IR drop with the floorplan
@@ -251,12 +251,65 @@ GDS and views
 the kit's layer map without the four removed layers, and streams
 ``final.def`` with the cell GDS of the L, R and SL flavours through
 OpenROAD-flow-scripts' ``def2stream.py``. The fakeram macros have no GDS in
-the kit and stay empty cells. ``make views`` writes the abstract LEF, the
-netlist, the SPEF (OpenRCX with the platform's rules) and a copy of the
-SDC, then a Liberty timing model for SS and for FF, each in a session of
-its own, since with both corners loaded the fast view takes the slow
-clock-to-output. The models are written without port drivers, which a
-timing model would count into every arc.
+the kit and stay empty cells.
+
+``make views`` writes the hand-off views of ``final.odb`` into ``views/``.
+It empties the folder first, and it reruns when ``flow/views*.tcl``, the
+constraints or the database change.
+
+=============================  ==============================================================
+File                           Contents
+=============================  ==============================================================
+``rdm.lef``                    abstract: size, signal pins on their edges and layers, VDD and
+                               VSS pins on every M7 strap, obstructions on M1 to M7
+``rdm_SS.lib``, TT and FF      Liberty timing model of mode ``func`` at each corner
+``rdm.v``                      final netlist
+``rdm_pg.v``                   final netlist with the supply pins of every cell, for LVS at
+                               the chip level
+``rdm_SS.spef``, TT and FF     parasitics at each corner, links to ``rdm.spef``
+``rdm_func_SS.sdc`` and so on  constraints of ``func`` and ``shift`` at each corner
+=============================  ==============================================================
+
+The SPEF comes from the same extraction as sign-off's: OpenRCX with the
+platform's ``rcx_patterns.rules`` at model index 0, and the kit's via
+resistances from ``setRC.tcl``, which the flow's stages store in the
+database. The script stops if a via layer has no resistance. The rules hold
+a single corner, so sign-off times SS, TT and FF on the same parasitics, and
+the three corner files are hard links to one extraction.
+
+Each Liberty model and each SDC is written in an OpenROAD session of its
+own, which reads one corner's Liberty and the SPEF before the constraints,
+as sign-off does. With several corners loaded, the fast model would take
+the slow clock-to-output. The models are written from ``flow/rdm.sdc`` in
+mode ``func`` with ``VIEW_CORNER`` set, so the constraints leave the input
+drivers out, which a timing model would count into every arc. Each output
+takes its load as a table axis, so the constraints' 4 fF does not enter the
+model either. ``write_timing_model`` lists VDD and VSS as signal inputs, and
+the script rewrites them as supply pins with the corner's voltage.
+
+Each SDC is ``flow/rdm.sdc`` in one mode, resolved by ``write_sdc`` with its
+drivers and loads, in ps and fF. The port budgets take their reference pin
+from the register nearest the mean clock arrival, and that register
+differs between corners (in ``func``, SS picks another register than TT and
+FF), so each corner has a file of its own. The files equal the constraints
+that sign-off reports for each mode and corner.
+
+The kit's ICG cells give their falling clock arc a condition on ENA and SE.
+Where case analysis holds SE at 1, as ``scan_en`` does in ``shift``, OpenSTA
+then passes no rising edge through the gate and leaves its registers
+untimed, while sign-off times them. The view sessions therefore read copies
+of the kit's SEQ Liberty without that condition, which
+``flow/views_kit.tcl`` writes to ``views_kit/``. Without them the
+``shift`` files took another reference pin for ``clk``.
+
+The timing model has two limits that you must allow for at the top. It
+leaves the derates of the constraints out, and it gives each output a single
+clock-to-output table, which then serves the earliest arrival as well as
+the latest. Against the netlist at SS, its setup and hold at the inputs are
+14 to 35 ps smaller, its latest clock-to-output is 7 to 47 ps earlier, and
+its earliest clock-to-output is up to 305 ps later (run views-1). The model
+therefore hides hold misses at the top. Use it to plan the top, and time
+the top flat on ``rdm.v`` and the SPEF for sign-off.
 
 Full sign-off
 ~~~~~~~~~~~~~
@@ -381,6 +434,55 @@ sets no skew limit.
 
 The outline (1.6 tall to 1 wide) and the 50% starting utilization are held
 by ``scripts/check_floorplan.py`` (see `Continuous integration`_).
+
+View read-back
+--------------
+
+``make check-views`` reads each hand-off view with a tool that consumes it
+and compares what it finds with ``final.odb``. It runs
+``scripts/check_views.sh``, which reports its progress, keeps each tool's
+log in ``build/flow/check_views/`` (or in ``CHECK_VIEWS_WORK``) and ends with
+``PASS`` or ``FAIL``. It fails on a view that is missing, empty or
+unreadable, and on any fact that differs from the database. You can point it
+at another folder of views with ``VIEW_FOLDER``.
+
+=============================  ==================  =========================================================
+Script                         Tool                What it reads and checks
+=============================  ==================  =========================================================
+``check_gds_layers.py``        KLayout             ``final.gds``: no shape on M8, M9, V7 or V8
+``views_reference.py``         OpenROAD, Python    ``final.odb``: size, signal pins by edge and layer, the
+                                                   M7 straps of VDD and VSS that span the height,
+                                                   instances, and a top ``rdm_top`` with one ``rdm``
+``check_views_model.tcl``      OpenROAD            the technology LEF, ``rdm.lef`` and one Liberty model a
+                                                   corner, linked under ``rdm_top``: the LEF's size, pins,
+                                                   straps and obstructions, the model's pins and directions,
+                                                   and the model's port timing
+``check_views_supply.tcl``     OpenROAD            ``rdm_pg.v`` with the kit's LEFs: every supply pin on
+                                                   VDD or VSS
+``check_views_netlist.tcl``    OpenSTA             ``rdm.v``, the SPEF and one SDC a mode and corner: cells
+                                                   without a timing view, loaded nets without parasitics,
+                                                   warnings, ``check_setup``, worst slacks, port timing
+``compare_views.py``           Python              every fact against the database, and the port timing
+                                                   table ``port_timing.txt``
+=============================  ==================  =========================================================
+
+Fill, decap and tap cells have no Liberty, and OpenSTA makes black boxes of
+them. Unread inputs and the outputs of unconnected buffers carry no wire,
+so only drivers with loads must carry parasitics.
+
+The port timing comparison gives the top with the model the block's clocks
+with 28 ps of setup and 8 ps of hold uncertainty, a ``BUFx2_ASAP7_75t_R`` at
+every input and 4 fF at every output, as the constraints do, and sets input
+and output delays of 0 on the compared ports. The netlist is timed with its
+own ``func`` SDC. Both sides count from the clock edge at the clock port.
+An input's setup is the period less the latest arrival that meets every
+check, and its hold is the earliest arrival that meets every check. An
+output's figures are its latest and earliest arrival. The ports are one or
+two of each interface, listed in ``scripts/check_views_ports.tcl``. The
+table is not judged, since the model's limits above are known.
+
+The check takes about 10 minutes on two threads, most of it in the six
+OpenSTA sessions.
 
 Scan shift simulation
 ---------------------
