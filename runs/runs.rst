@@ -49,12 +49,15 @@ grt-6        global route, repair          -301.23    -3,221     -58.00      0  
 route-3      detailed route, five passes   -301.23    -3,221     -58.00      0         822       38,690
 ir-2         IR drop, grid trials          n/a        n/a        n/a         n/a       n/a       9.61% VDD drop
 signoff-2    full sign-off, extracted      -260.4     -3,444     -62.0       0         4 rules   FAIL verdict
+views-1      hand-off views, read back     -260.4     n/a        -62.0       n/a       n/a       all views read
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``views-1.rst``, ``xcheck-1.rst``, ``murphi-1.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
-entered in 3,223 cycles at eleven banks, BENCH PASS).
+entered in 3,223 cycles at eleven banks, BENCH PASS). views-1 builds and
+reads back the views of the signoff-2 design, and its slack is that of the
+netlist, SPEF and ``func`` SDC views.
