@@ -16,7 +16,7 @@ at SS and FF and a copy of ``flow/rdm.sdc``. The models were written in the
 flow's own mode, with ``scan_en`` free, and read the SPEF after the
 constraints, so the port budgets took their reference pin from unannotated
 timing. The copied SDC cannot be read outside sign-off, since it sources
-sign-off's helper and names no mode. The views now add a TT model, write
+sign-off's ``sdc.tcl`` and names no mode. The views now add a TT model, write
 every model in ``func``, give each corner a SPEF, add a netlist with supply
 pins, and give ``func`` and ``shift`` a resolved SDC at each corner.
 
