@@ -15,7 +15,8 @@
 #   make route            detailed route
 #   make eco              timing ECO on the extracted routed design, the final database and netlist
 #   make gds              GDS with the kit's layer map
-#   make views            hand-off LEF, Liberty, SPEF, netlist and SDC
+#   make views            hand-off LEF, Liberty, SPEF, netlists and SDC
+#   make check-views      read the views back and compare the Liberty's port timing with the netlist's
 #   make picture          the README's picture of the final database
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
@@ -39,7 +40,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth cells-by-unit scan floorplan pdn global-place place stitch cts grt route eco gds views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth cells-by-unit scan floorplan pdn global-place place stitch cts grt route eco gds views check-views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -205,12 +206,22 @@ $(F)/final.gds: $(F)/inputs/gds.sha $(F)/final.odb
 gds: $(F)/final.gds
 
 # Hand-off views
-# Each Liberty view is written in a session of its own, since with both corners loaded the fast
-# view takes the slow clock-to-output.
-$(F)/views/done: $(F)/final.gds
+# Each Liberty view is written in a session of its own, since with several corners loaded the
+# fast view takes the slow clock-to-output. The constraints' port budgets take a reference pin
+# at each corner's mean clock arrival, so each mode gets a resolved SDC for each corner.
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+$(F)/inputs/views.sha: $(F)/inputs/gds.sha FORCE
+	$(call record,$(F)/inputs/gds.sha flow/views.tcl flow/views_kit.tcl flow/views_liberty.tcl flow/views_sdc.tcl $(SDC_FILE),$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(F)/views/done: $(F)/inputs/views.sha $(F)/final.gds
+	@rm -rf $(@D)
 	$(call timed,views,$(OPENROAD) flow/views.tcl)
-	$(call timed,views_slow,VIEW_CORNER=SS $(OPENROAD) flow/views_liberty.tcl)
-	$(call timed,views_fast,VIEW_CORNER=FF $(OPENROAD) flow/views_liberty.tcl)
+	$(call timed,views_liberty,for corner in $(VIEW_CORNERS); do echo "== Liberty at $$corner"; \
+	    VIEW_CORNER=$$corner $(OPENROAD) flow/views_liberty.tcl; done)
+	$(call timed,views_sdc,for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo "== SDC of $$mode at $$corner"; \
+	    VIEW_MODE=$$mode CONSTRAINT_CORNER=$$corner $(OPENROAD) flow/views_sdc.tcl; done; done)
 	@touch $@
 
 views: $(F)/views/done
@@ -218,6 +229,11 @@ views: $(F)/views/done
 # Layout picture for the README
 picture: $(F)/final.odb
 	$(OPENROAD_PYTHON) scripts/picture.py $(F)/final.odb runs/routed.png
+
+# Read every view back with a tool that consumes it
+VIEW_FOLDER ?= $(F)/views
+check-views: $(F)/views/done
+	$(call timed,check_views,bash scripts/check_views.sh $(F) $(VIEW_FOLDER))
 
 # Full sign-off and the own checks of the targets that it does not measure, outside CI.
 # Every check runs, and the target fails at the end if any of them failed.
