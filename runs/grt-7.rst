@@ -86,3 +86,15 @@ descriptor tables in the spine, so the routing, DRC and LVS misses there
 are not addressed by this revision. The design review of the revision
 (findings F1 to F6 of the design review) asks for a timing budget of the
 outer banks' paths, which grow by 8.6 um each way.
+
+The whole design at commit ``6c56599``
+--------------------------------------
+
+The flow then ran from synthesis to global route on 6 threads at commit
+``6c56599``, with the registered ``harq_ld_ready`` (synth-8), the
+synthesis that keeps every register (equiv-1) and the row channels:
+100,289 cells at synthesis, setup -29.07 ps and TNS -273.97 ps after the
+tree, hold -7.90 ps after its repair, and at global route no overflow,
+1.82 m of wire, setup -27.11 ps and TNS -76.54 ps, against -301.23 ps and
+-3,221 ps in grt-6. Hold at global route is -79.19 ps, not repaired
+there. This build stopped after global route.
