@@ -18,6 +18,7 @@
 #   make views            hand-off LEF, Liberty, SPEF, netlists and SDC
 #   make check-views      read the views back and compare the Liberty's port timing with the netlist's
 #   make picture          the README's picture of the final database
+#   make pin-tables       the integration notes' pin tables from the pin order files
 #   make signoff          every stage, the sign-off command and the own checks
 #   make flow             every flow stage through placement
 #   make ci-flow          the flow through global placement, with its checks
@@ -40,7 +41,7 @@ include flow/settings.mk
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: help kit synth cells-by-unit scan floorplan pdn global-place place stitch cts grt route eco gds views check-views picture signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
+.PHONY: help kit synth cells-by-unit scan floorplan pdn global-place place stitch cts grt route eco gds views check-views picture pin-tables signoff ir flow ci-flow check-floorplan early clean-flow FORCE \
         model-test cases bench sim11 xcheck model ci
 
 F := $(FLOW_DIR)
@@ -229,6 +230,13 @@ views: $(F)/views/done
 # Layout picture for the README
 picture: $(F)/final.odb
 	$(OPENROAD_PYTHON) scripts/picture.py $(F)/final.odb runs/routed.png
+
+# Pin tables of the integration notes
+# The die is that of the signoff-2 design, as the LEF of run views-1 gives it. The script stops
+# on a die that flow/floorplan.py cannot make with the present settings.
+PIN_TABLE_DIE_UM ?= 217.296 345.6
+pin-tables:
+	python3 scripts/pin_tables.py --die $(PIN_TABLE_DIE_UM) --pins $(PIN_DIR) --out doc/pins.rst
 
 # Read every view back with a tool that consumes it
 VIEW_FOLDER ?= $(F)/views
