@@ -358,6 +358,7 @@ core aspect 1.6 +/- 5%               ``global_placed.odb``
 keep-out around every macro          placement blockages
 macro orientations and column order  soft banks and descriptor tables
 pins on the sides and layers listed  ``flow/pins/*.txt``
+fronthaul bits facing across        pins of ``global_placed.odb``
 no pin above M7, no M8, M9, V7, V8   pins and technology
 routing layers M2 to M7              ``flow/settings.mk``
 chains of at most 700 flops          scan ports, once stitched

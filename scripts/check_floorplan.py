@@ -131,6 +131,30 @@ for edge, groups in read_pin_order(os.path.join(ROOT, settings.get("PIN_DIR", "f
             checked += 1
 judge(not misplaced, f"{checked} pins on the sides and layers of the pin files" + (f": {misplaced[0]}" if misplaced else ""))
 
+# Fronthaul bus straight across
+# The chip runs the bus straight over the block, so each fh_in pin must lie at the height of
+# its fh_out twin, on the same layer.
+crooked = []
+pairs = 0
+for term in block.getBTerms():
+    name = term.getName()
+    if not name.startswith("fh_in_"):
+        continue
+    twin = block.findBTerm("fh_out_" + name[len("fh_in_"):])
+    west = [box for pin in term.getBPins() for box in pin.getBoxes()]
+    east = [box for pin in twin.getBPins() for box in pin.getBoxes()] if twin else []
+    if not west or not east:
+        crooked.append(f"{name} or its fh_out twin has no pin")
+        continue
+    pairs += 1
+    west_y = (west[0].yMin() + west[0].yMax()) / 2 / dbu
+    east_y = (east[0].yMin() + east[0].yMax()) / 2 / dbu
+    west_layer = west[0].getTechLayer().getName()
+    east_layer = east[0].getTechLayer().getName()
+    if west_y != east_y or west_layer != east_layer:
+        crooked.append(f"{name} at y {west_y:.3f} um on {west_layer}, its twin at {east_y:.3f} um on {east_layer}")
+judge(pairs > 0 and not crooked, f"{pairs} fronthaul pins face their fh_out twins" + (f": {crooked[0]}" if crooked else ""))
+
 # Nothing above M7
 top = LAYER_ORDER.index("M7")
 high_pins = [term.getName() for term in block.getBTerms() for pin in term.getBPins() for box in pin.getBoxes()
