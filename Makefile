@@ -164,7 +164,7 @@ cts: $(F)/cts.odb
 
 # Global route, repair and fill
 $(F)/inputs/grt.sha: $(F)/inputs/cts.sha FORCE
-	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
+	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(GRT_HOLD_MARGIN_PS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
 
 $(F)/grt.odb: $(F)/inputs/grt.sha $(F)/cts.odb
 	$(call timed,grt,$(OPENROAD) flow/grt.tcl)

@@ -1,8 +1,21 @@
 # Global route of rdm
 set out $::env(FLOW_DIR)
-source flow/kit.tcl
 read_db $out/cts.odb
-read_kit_corners
+
+# Read the slow, typical and fast views as three corners
+# Hold is repaired here in every corner that sign-off checks. The SRAMs' one typical view
+# serves all three.
+suppress_message STA 1212
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
+    foreach vt {L R SL} {
+        foreach lib [lsort [glob $::env(KIT_DIR)/asap7sc7p5t_*_${vt}VT_${tag}_nldm_*.lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_liberty -corner $corner $::env(KIT_DIR)/fakeram_256x128.lib
+    read_liberty -corner $corner $::env(KIT_DIR)/fakeram7_128x64.lib
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
@@ -37,12 +50,26 @@ repair_design
 step "setup repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
 
-# Hold is repaired after the clock tree and on the extracted routed design, not here. On
-# global-route parasitics hold repair of this design made no progress in half an hour (grt-5).
+# Repair hold in all three corners
+# Placement parasitics left the tree's long node nets about 70 ps faster at the fast corner than
+# global route does, so hold repaired after the tree alone comes back at -79 ps here. The margin
+# covers the global route's optimism against sign-off's extraction (grt-6 against signoff-2).
+# With global-route parasitics the repair reroutes each changed net and made no progress in
+# twenty minutes (grt-8), so the routed nets' parasitics are written out and read back, and only
+# the nets that the repair changes are estimated from placement.
+step "hold repair"
+# The estimate writes one file for each corner, named with the corner.
+estimate_parasitics -global_routing -spef_file $out/grt.spef
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $out/grt_$corner.spef
+}
+# Track the repair's changes for the incremental route, since no net is routed as it changes.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 10
 
 # Legalize and route the changed nets
 step "incremental route"
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
 
@@ -52,6 +79,11 @@ estimate_parasitics -global_routing
 set report $out/grt_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+foreach corner {slow typical fast} {
+    puts "grt: worst setup and hold at the $corner corner"
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

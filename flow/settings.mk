@@ -60,6 +60,8 @@ export SRAM_CLOCK_BUFFER    = BUFx8_ASAP7_75t_SL
 export SETUP_MARGIN_PS   = 10
 export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
 export HOLD_MARGIN_PS    = 5
+# Global route read fast-corner hold 4 ps better than sign-off's extraction did (grt-6, signoff-2).
+export GRT_HOLD_MARGIN_PS = 10
 
 # Routing
 export MIN_CLOCK_LAYER   = M4
