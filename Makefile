@@ -244,6 +244,7 @@ check-views: $(F)/views/done
 	$(call timed,check_views,bash scripts/check_views.sh $(F) $(VIEW_FOLDER))
 
 # Full sign-off and the own checks of the targets that it does not measure, outside CI.
+# The sign-off run adds its figures to runs/signoff.csv.
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: $(F)/views/done
 	@failed=0; \
@@ -255,7 +256,7 @@ signoff: $(F)/views/done
 	 run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb; \
 	 run scan_shift bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_chains_cts.txt; \
 	 run xcheck bash scripts/xcheck.sh $(F)/synth.v; \
-	 run signoff signoff run signoff/$(DESIGN).toml --out build/signoff/full; \
+	 run signoff signoff run signoff/$(DESIGN).toml --record --out build/signoff/full; \
 	 echo "signoff: $$failed failed"; test $$failed -eq 0
 
 # IR drop
