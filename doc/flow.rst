@@ -207,10 +207,16 @@ Routing
 
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
 layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules and setup
-on global-route parasitics and legalizes. Hold is repaired after the clock
-tree and not here, since on global-route parasitics its repair made no
-progress in half an hour (run grt-5). The make rule fails on any
-overflow in the final congestion report. ``flow/route.tcl`` runs five passes of the
+on global-route parasitics, then repairs hold at SS, TT and FF with a
+margin of ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes the changed
+nets again. The global route makes the tree's long node nets slower than
+their placement estimate, so hold repaired after the tree alone came back
+at -79 ps here. For the hold repair the stage writes the global-route
+parasitics of each corner as SPEF and reads them back, so that the
+repair estimates only the nets that it changes. With global-route
+parasitics the repair reroutes every net it touches and made no progress
+in twenty minutes (run grt-8). The make rule fails on any overflow in the
+final congestion report. ``flow/route.tcl`` runs five passes of the
 detailed router (``ROUTE_ITERATIONS`` 4), fills the rows with decap and filler cells, checks
 antennas (the kit states no antenna rules), and writes ``routed.odb``
 before any extraction, since extraction drops the router's patches from
