@@ -137,8 +137,11 @@ feed a net over every block pin, and the M7 straps are pins over their
 whole length, so the script redraws them as wires and marks only the feed
 points as pins: the strap ends on the north and south edges, and the points
 where the M6 straps meet the ring's M7 sides on the west and east edges.
-``ir.txt`` gives the worst drop of each net in percent of 0.7 V, and the
-stage fails above 3%.
+``ir.txt`` gives the worst drop of each net in percent of 0.7 V. The
+edge feed drops about 9.6% (run ir-2), and the chip feeds the block through
+bumps on its M7 straps instead, which sign-off's ir check measures with
+the points of ``power.sources``. The stage is therefore a design aid and
+reports the drop against 3% without stopping.
 
 Scan stitching
 ~~~~~~~~~~~~~~
