@@ -193,8 +193,10 @@ $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
 eco: $(F)/final.odb
 
 # GDS, streamed with the kit's layer map
+# The layer map is built by the kit stage, whose record the chain of records carries. A clean
+# build reaches this record before the kit exists, so the record cannot read the map itself.
 $(F)/inputs/gds.sha: $(F)/inputs/eco.sha FORCE
-	$(call record,$(F)/inputs/eco.sha $(KIT_DIR)/asap7.lyt,$(DESIGN))
+	$(call record,$(F)/inputs/eco.sha,$(DESIGN))
 
 $(F)/final.gds: $(F)/inputs/gds.sha $(F)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/asap7.lyt \
