@@ -54,11 +54,11 @@ the block at its edges and through the bumps on its M7 straps.
 ===========================================  =====================  =========
 Figure                                       Value                  Run
 ===========================================  =====================  =========
-Die size                                     217.296 x 345.6 um     views-1
-Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-2
-Signal pins in ``rdm.lef``                   1,311                  views-1
-Layers obstructed in ``rdm.lef``             M1 to M7               views-1
-Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-2
+Die size                                     217.296 x 345.6 um     views-2
+Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-3
+Signal pins in ``rdm.lef``                   1,311                  views-2
+Layers obstructed in ``rdm.lef``             M1 to M7               views-2
+Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-3
 ===========================================  =====================  =========
 
 Pins by neighbour
@@ -125,20 +125,21 @@ through a lattice of flip-chip power bumps on the block's M7 straps.
 ``scripts/bump_lattice.py`` computes the points from the routed database,
 and ``signoff/rdm.toml`` holds them under ``power.sources`` in um from the
 die's south-west corner. Sign-off's IR check was run with exactly these
-points, each taken as an ideal supply. The descriptor tables set the margin,
-so if your bumps fall elsewhere on the block, the drop must be measured
-again. Your own drop from the bumps to the supply adds to the block's, so
+points, each taken as an ideal supply. The worst VSS point lies at a clock
+tree buffer near (164.1, 216.5) um and the worst VDD point at the west edge
+of a descriptor table, so if your bumps fall elsewhere on the block, the
+drop must be measured again. With this lattice the VSS drop is 0.17 points
+over the 3% limit, which the block has yet to meet. Your own drop from the bumps to the supply adds to the block's, so
 the chip's budget must leave room for the block's figure below.
 
 ==================================================  =========================  =========
 Figure                                              Value                      Run
 ==================================================  =========================  =========
-M6 and M7 strap share                               23.8% and 23.9%            signoff-2
-M7 straps in ``rdm.lef``                            41 VDD, 42 VSS             views-1
-Power on the workload, TT, 0.7 V (estimate)         110.95 mW, 79.87 mW of     signoff-2
-                                                    it in the SRAMs
-Static drop with the 36 um lattice (estimate)       VDD 2.53% (17.7 mV),       ir-3
-                                                    VSS 2.71% (19.0 mV)
+M6 and M7 strap share                               23.8% and 23.9%            signoff-3
+M7 straps in ``rdm.lef``                            41 VDD, 42 VSS             views-2
+Power on the workload, TT, 0.7 V (estimate)         112.2 mW                   signoff-3
+Static drop with the 36 um lattice (estimate)       VDD 2.53% (17.7 mV),       signoff-3
+                                                    VSS 3.17% (22.2 mV)
 Static drop fed at the strap ends only, at          VDD 9.61% (67.25 mV),      ir-2
 placement                                           VSS 9.26% (64.80 mV)
 ==================================================  =========================  =========
@@ -175,21 +176,27 @@ delay of at most 350 ps, which the block does not yet meet.
 ===================================  ===================  =============  =============  =========
 Figure                               SS                   TT             FF             Run
 ===================================  ===================  =============  =============  =========
-``clk`` insertion delay              443.9 ps             not measured   not measured   signoff-2
-``clk`` mean arrival                 371.9 ps             not measured   not measured   signoff-2
-``clk`` earliest sink                306.5 ps             not measured   not measured   signoff-2
-Port skew at the port registers,     57.2 ps              58.4 ps        61.0 ps        signoff-2
+``clk`` insertion delay              476.2 ps             not measured   not measured   signoff-3
+``clk`` mean arrival                 367.7 ps             not measured   not measured   signoff-3
+``clk`` earliest sink                293.0 ps             not measured   not measured   signoff-3
+``clk`` mean arrival at the port     339.9 ps             277.4 ps       246.0 ps       signoff-3
+registers
+Port skew at the port registers,     67.0 ps              68.2 ps        71.9 ps        signoff-3
 sign-off's bound 47.2 ps
-Clock slew, bound 60 ps              not recorded         69.9 ps on 4   not recorded   signoff-2
+Clock slew, bound 60 ps              not recorded         75.4 ps on 12  not recorded   signoff-3
                                                           clock pins
-``hclk`` insertion delay             not measured         not measured   not measured   none
+``hclk`` insertion delay             84.3 ps              not measured   not measured   signoff-3
+``hclk`` mean arrival at the port    73.3 ps              54.5 ps        44.7 ps        signoff-3
+registers
 ===================================  ===================  =============  =============  =========
 
-The ``clk`` arrivals are from ``scripts/check_clock_tree.py`` on the
-extracted routed design with the 5% late derate, over 29,826 sinks. No run
-has measured them at TT or FF, and none has measured ``hclk`` on the
-present tree. Until one does, take the arrivals at every corner from the
-hand-off netlist and SPEF.
+The insertion delays, mean and earliest arrivals are from
+``scripts/check_clock_tree.py`` on the extracted routed design at SS with
+the 5% late derate, over 30,110 ``clk`` and 132 ``hclk`` sinks. The means
+at the port registers and the port skew are sign-off's, over the 3,228
+``clk`` and 114 ``hclk`` port registers in each corner. No run has measured
+the insertion delay at TT or FF, so take those arrivals from the hand-off
+netlist and SPEF.
 
 Crossing between ``clk`` and ``hclk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,7 +296,8 @@ The chain lengths belong to the database. The stitching stage writes them
 to ``build/flow/scan_chains.txt`` and, after the clock tree has reordered
 the chains, to ``build/flow/scan_chains_cts.txt``, which the scan shift
 simulation reads. Take them from the build of the database that you
-receive. The records of the signoff-2 design do not list them.
+receive. In the build of release 1.0 (run signoff-3), 46 chains hold
+132 to 669 flip-flops, 30,228 in all.
 
 In shift, both clocks run at 10 ns (100 MHz) and the constraints hold
 ``scan_en`` at 1, which also opens every gated clock. Every port then has a
@@ -301,9 +309,9 @@ capture mode at speed is constrained.
 ===================================================  =========================  =========
 Figure                                               Value                      Run
 ===================================================  =========================  =========
-Scan shift simulation of the final netlist           46 chains pass             signoff-2
-Shift setup at SS                                    -28.6 ps on 9 endpoints    signoff-2
-Shift hold at FF                                     -62.0 ps on 1,235          signoff-2
+Scan shift simulation of the final netlist           46 chains pass             signoff-3
+Shift setup at SS                                    -23.0 ps on 7 endpoints    signoff-3
+Shift hold at FF                                     -13.8 ps on 120            signoff-3
                                                      endpoints
 ===================================================  =========================  =========
 
@@ -334,9 +342,9 @@ scan, chain 45        ``scan_in[45]``,         south       ``hclk``   470 ps
 every port in shift   all                      all         either     3,000 ps
 ====================  =======================  ==========  =========  =======
 
-``harq_ld_ready`` is driven from a flip-flop gated only by the core reset in
-the present RTL (run synth-8), but no layout has taken that change through
-sign-off yet.
+``harq_ld_ready`` is driven from a flip-flop gated only by the core reset
+(run synth-8), and it meets its output budget at SS with 19.9 ps to spare
+(run signoff-3).
 
 Sign-off times both modes at SS, TT and FF on parasitics extracted from the
 layout. Its verdict on the present design is FAIL, and each miss is listed
@@ -345,12 +353,12 @@ with its figure in ``signoff/pending``.
 ===================================  ===================================  =========
 Figure                               Value                                Run
 ===================================  ===================================  =========
-Setup, func, SS                      -260.4 ps on 111 endpoints           signoff-2
-Output setup, func, SS               -123.3 ps on 2 (``harq_ld_ready``)   signoff-2
-Setup, func, TT and FF               -89.9 ps and -10.9 ps                signoff-2
-Hold, func, SS, TT and FF            -34.4, -46.0 and -62.0 ps            signoff-2
-Output hold, func, FF                met                                  signoff-2
-Sign-off verdict                     FAIL                                 signoff-2
+Setup, func, SS                      -23.0 ps on 28 endpoints             signoff-3
+Output setup, func, SS               +19.9 ps                             signoff-3
+Setup, func, TT and FF               +98.8 ps and +144.8 ps               signoff-3
+Hold, func, SS, TT and FF            +8.9, +2.5 and -13.8 ps              signoff-3
+Output hold, func, FF                met                                  signoff-3
+Sign-off verdict                     FAIL                                 signoff-3
 ===================================  ===================================  =========
 
 SRAM figures
@@ -385,10 +393,10 @@ corner.
 =====================================================  ===================  =========
 Model against the netlist at SS                        Difference           Run
 =====================================================  ===================  =========
-Input setup and hold                                   14 to 35 ps smaller  views-1
-Latest clock-to-output                                 7 to 47 ps earlier   views-1
-Earliest clock-to-output                               up to 305 ps later   views-1
+Input setup and hold                                   13 to 34 ps smaller  views-2
+Latest clock-to-output                                 7 to 36 ps earlier   views-2
+Earliest clock-to-output                               up to 320 ps later   views-2
 =====================================================  ===================  =========
 
-The views of views-1 belong to the signoff-2 design, which fails sign-off,
-so they are not signed-off views.
+The views of views-2 belong to release 1.0, whose sign-off (run signoff-3)
+fails, so they are not signed-off views.

@@ -588,7 +588,15 @@ bumps of each net 50.9 um apart. It keeps both rails within 3% with 2 mV
 to spare. Of the pitches measured it is the largest that passes, and the
 next, 38.4 um, misses by 0.08% on VDD. Because the descriptor tables decide
 the margin, a chip that moves the lattice against the block must measure
-the drop again. To write the lattice into ``signoff/rdm.toml``, run from
+the drop again.
+
+On the release design the same lattice gives 17.7 mV (2.53%) on VDD and
+22.2 mV (3.17%) on VSS, at 112.2 mW (run signoff-3). VSS is then worst at
+the clock tree buffer ``clock_node_72`` at (164.1, 216.5) um, not at a
+table. No finer pitch is open, since 36 um is the finest whose bumps of one
+net stand 50 um apart, so the remaining 1.2 mV must come from the grid
+under the bumps, for example from wider M5 straps or M2 rails near the
+clock tree's node buffers. To write the lattice into ``signoff/rdm.toml``, run from
 the repository root::
 
     openroad -python scripts/bump_lattice.py --pitch 36
