@@ -136,7 +136,7 @@ global-place: $(F)/global_placed.odb
 
 # Placement repair and detailed placement
 $(F)/inputs/place.sha: $(F)/inputs/global_place.sha FORCE
-	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_DENSE_MASTERS) $(PIN_DENSE_PAD_SITES))
 
 $(F)/placed.odb: $(F)/inputs/place.sha $(F)/global_placed.odb
 	$(call timed,place,$(OPENROAD) flow/place.tcl)

@@ -126,6 +126,14 @@ placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
 the log shows a constraint that matched nothing.
 
+Legalization can keep free sites beside the pin-dense cells, the masters
+of ``PIN_DENSE_MASTERS`` with five or more signal pins at 0.6 or more a
+site, such as ``OA33x2``. ``PIN_DENSE_PAD_SITES`` sets the sites on each
+side, and placement, the tree, global route and the ECO all legalize with
+it. One site took the router's violations from 444 to 306 and the LVS
+shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps (run
+route-5), so the setting is 0 and the release build packs those cells.
+
 IR drop
 ~~~~~~~
 

@@ -16,6 +16,8 @@ buffer_ports -inputs -outputs
 # Repair the stitched chains' long wires and the new port nets
 estimate_parasitics -placement
 repair_design
+# Pad the pin-dense cells as placement did
+set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
 detailed_placement
 
 # Take the SRAM clock pins off the core clock

@@ -59,6 +59,7 @@ if {$::env(ECO_ROUNDS) > 0} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+    set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -70,6 +70,7 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 
 
 # Legalize and route the changed nets
 step "incremental route"
+set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
 

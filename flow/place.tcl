@@ -18,7 +18,9 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# Keep a site free beside the pin-dense cells, whose M1 pins crowd M2 access when they abut
 set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
 detailed_placement
 
 # Repair the remaining setup misses, then legalize again

@@ -59,12 +59,13 @@ grt-8        hold repair at global route   -27.82     -247.96    5.72        0  
 route-4      detailed route, five passes   -27.82     -247.96    5.72        0         444       38,644
 signoff-3    release sign-off, extracted   -23.0      -200.3     -13.8       0         2 rules   FAIL verdict
 views-2      hand-off views, read back     -23.0      n/a        -13.8       n/a       n/a       all views read
+route-5      cell padding, five passes     -41.90     -2,969.79  4.21        0         306       38,621
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``, ``route-5.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS). views-1 builds and
