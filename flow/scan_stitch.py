@@ -145,7 +145,33 @@ def port_buffer(name, port_net, inside_net, direction):
         buffer.findITerm("Y").connect(port_net)
 
 
+def remove_unloaded(inst):
+    """Remove a tie or buffer that drives nothing, and a tie that it leaves without loads."""
+    master = inst.getMaster().getName()
+    if master.startswith("TIE"):
+        removed.append(inst.getName())
+        odb.dbInst_destroy(inst)
+        return
+    if not master.startswith("BUF"):
+        return
+
+    # Synthesis drives each tied output port through a buffer of its own, all from one tie.
+    # Left in place, those buffers keep a long tie net that misses the slew limit (signoff-3).
+    source = inst.findITerm("A").getNet()
+    removed.append(inst.getName())
+    odb.dbInst_destroy(inst)
+    if source is None or source.getBTerms():
+        return
+    drivers = [term for term in source.getITerms() if term.isOutputSignal()]
+    loads = [term for term in source.getITerms() if term.isInputSignal()]
+    if not loads and len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIE"):
+        removed.append(drivers[0].getInst().getName())
+        odb.dbInst_destroy(drivers[0].getInst())
+        odb.dbNet_destroy(source)
+
+
 # Stitch each chain
+removed = []
 for index, order in enumerate(chains):
     scan_in = block.findNet(f"scan_in[{index}]")
     scan_out = block.findNet(f"scan_out[{index}]")
@@ -153,13 +179,12 @@ for index, order in enumerate(chains):
         print(f"stitch: FAIL, no scan ports for chain {index}")
         sys.exit(1)
 
-    # Free the output port from its tie cell
+    # Free the output port from its tie cell or tied buffer
     for iterm in list(scan_out.getITerms()):
         inst = iterm.getInst()
         iterm.disconnect()
-        if inst.getMaster().getName().startswith("TIE") and all(
-                term.getNet() is None for term in inst.getITerms() if term.isOutputSignal()):
-            odb.dbInst_destroy(inst)
+        if all(term.getNet() is None for term in inst.getITerms() if term.isOutputSignal()):
+            remove_unloaded(inst)
 
     # Feed the first flop from the input port
     head = odb.dbNet_create(block, f"scan_head_{index}")
@@ -177,6 +202,7 @@ for index, order in enumerate(chains):
     port_buffer(f"scan_out_buffer_{index}", scan_out, previous, "out")
 
 print(f"stitch: {sum(len(o) for o in chains)} flops in {len(chains)} chains")
+print(f"stitch: {len(removed)} tie and buffer cells left without loads removed")
 
 # Record the chains for the shift simulation
 with open(f"{folder}/scan_chains.txt", "w") as handle:
