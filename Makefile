@@ -13,7 +13,7 @@
 #   make cts              clock tree, setup and hold repair
 #   make grt              global route, repair and fill
 #   make route            detailed route
-#   make eco              timing ECO on the extracted routed design, the final database and netlist
+#   make eco              timing ECO on the extracted routed design, routed again: the final database
 #   make gds              GDS with the kit's layer map
 #   make views            hand-off LEF, Liberty, SPEF, netlists and SDC
 #   make check-views      read the views back and compare the Liberty's port timing with the netlist's
@@ -184,11 +184,13 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
+# With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
 	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,extract,EXTRACT_DB=routed $(OPENROAD) flow/extract.tcl))
 	$(call timed,eco,$(OPENROAD) flow/eco.tcl)
+	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl))
 
 eco: $(F)/final.odb
 

@@ -131,8 +131,9 @@ of ``PIN_DENSE_MASTERS`` with five or more signal pins at 0.6 or more a
 site, such as ``OA33x2``. ``PIN_DENSE_PAD_SITES`` sets the sites on each
 side, and placement, the tree, global route and the ECO all legalize with
 it. One site took the router's violations from 444 to 306 and the LVS
-shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps (run
-route-5), so the setting is 0 and the release build packs those cells.
+shorts from 40 to 31, and setup at SS from -23.0 to -45.4 ps (run
+route-5). The flow keeps one site, since the timing ECO repairs setup on
+the routed design.
 
 IR drop
 ~~~~~~~
@@ -245,17 +246,24 @@ Timing ECO
 
 ``make eco`` first extracts ``routed.odb`` into ``routed.spef`` with
 ``flow/extract.tcl`` in a session of its own. ``flow/eco.tcl`` then reads
-the routed database with that SPEF at both corners, removes the fill,
-locks every placed cell, and repairs hold with a margin of
-``ECO_HOLD_MARGIN_PS`` (2 ps) and then setup. Only new and resized cells
-move in legalization. The wires of every net whose pins changed or moved
-are removed, and the detailed router routes them again before the rows are
-filled. The stage writes ``final.odb``, ``final.def`` and ``final.v``.
+the routed database with that SPEF at both corners. It removes the fill,
+locks every placed cell, and repairs slew and capacitance, hold with a
+margin of ``ECO_HOLD_MARGIN_PS`` (5 ps) and setup with a margin of
+``ECO_SETUP_MARGIN_PS`` (5 ps). The margins cover the nets that the
+repairs create, which have no parasitics until sign-off extracts them.
+Legalization moves only the new cells and those that the repair resized.
+The stage then takes the wires off every signal net and writes
+``eco.odb``.
 
-``ECO_ROUNDS`` is 0 at present, and the stage then writes the routed
-database as it is. On the route-3 database the round stopped in its setup
-repair (RSZ-0074), and without the setup repair its detailed route stopped
-on a scan enable pin without an access point (DRT-1231).
+``flow/eco_route.tcl`` routes that database again from global route on,
+with the same layer adjustments, passes and threads as the route stage,
+fills the rows and writes ``final.odb``, ``final.def`` and ``final.v``. A
+detailed route on top of the old wires stopped in its first pass with
+DRT-1231 at the scan pins of flops that the repair had not touched (runs
+route-3 and eco-1), so the design is routed in full once more. The stage
+costs about as much time as the route stage.
+
+``ECO_ROUNDS`` is 1. With 0 the stage writes the routed database as it is.
 
 GDS and views
 ~~~~~~~~~~~~~

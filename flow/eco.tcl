@@ -12,11 +12,13 @@ set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 
 # Repair on the extracted routed design
-# With ECO_ROUNDS at 0 the routed database is written out as it is.
+# With ECO_ROUNDS at 0 the routed database is written out as it is. Otherwise the repaired design
+# goes to flow/eco_route.tcl, which routes it and writes the final database.
 if {$::env(ECO_ROUNDS) > 0} {
     # Read the routed wires' parasitics
     # They come from a session of their own, since extraction drops the router's patches from the
-    # database that this stage writes.
+    # database that this stage writes. The nets that the repairs create have no parasitics until
+    # sign-off extracts them, which the margins cover.
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef
 
@@ -26,79 +28,58 @@ if {$::env(ECO_ROUNDS) > 0} {
     report_worst_slack -min
     report_tns
 
-    # Note each net's pins and where they stand
-    proc net_pins {block} {
-        set pins [dict create]
-        foreach net [$block getNets] {
-            set type [$net getSigType]
-            if {$type eq "POWER" || $type eq "GROUND"} {
-                continue
-            }
-            set list {}
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                lappend list "[$inst getName]/[[$iterm getMTerm] getName]/[$inst getLocation]/[[$inst getMaster] getName]"
-            }
-            dict set pins [$net getName] [lsort $list]
-        }
-        return $pins
-    }
-    set before [net_pins $block]
-
     # Lock every placed cell, so that only new and resized cells move
     remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked $inst [[$inst getMaster] getName]
         }
     }
 
-    # Repair hold, then setup, on the extracted wires
-    global_route -start_incremental
+    # Repair slew and capacitance, hold, then setup, on the extracted wires
+    puts "eco: design repair"
+    repair_design
+    puts "eco: hold repair"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 50
+    puts "eco: setup repair"
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
+    # Free the resized cells, which may now overlap a neighbour
+    set resized 0
+    foreach {inst master} $locked {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    puts "eco: $resized resized cells legalized with the new ones"
     set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
     detailed_placement
-    foreach inst $locked {
+    foreach {inst master} $locked {
         $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
+    report_design_area
 
-    # Take the wires off every net whose pins changed or moved
-    set after [net_pins $block]
-    set changed 0
-    dict for {name list} $after {
-        if {![dict exists $before $name] || [dict get $before $name] ne $list} {
-            set net [$block findNet $name]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            incr changed
+    # Take the wires off every signal net
+    # On a database that holds routes, the detailed router stopped at scan pins of unchanged flops
+    # that it found without an access point (DRT-1231, route-3 and eco-1), whether or not their
+    # nets had changed. flow/eco_route.tcl therefore routes the repaired design anew.
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
         }
     }
-    puts "eco: $changed nets changed"
-    global_route -end_incremental
-
-    # Route the changed nets and fill again
-    detailed_route -output_drc $out/eco_drc.rpt \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-
-    # Report the repaired timing
-    # New and moved nets have estimated parasitics here. The sign-off command extracts them all.
-    estimate_parasitics -global_routing
-    puts "eco: repaired timing"
-    set report $out/eco_timing.txt
-    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
-    report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_design_area
+    puts "eco: wires taken off $cleared nets"
+    write_db $out/eco.odb
+    exit
 }
 
 # Write the final database

@@ -38,10 +38,10 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 # Placement
 export PLACE_DENSITY     = 0.62
 # Cells with five or more signal pins at 0.6 or more a site, padded at legalization
-# One site each side took the router's violations from 444 to 306 but setup at SS from -23.0 to
-# -45.4 ps (route-5), so the release keeps none.
+# One site each side took the router's violations from 444 to 306 and setup at SS from -23.0 to
+# -45.4 ps (route-5). The timing ECO now repairs setup on the routed design.
 export PIN_DENSE_MASTERS = AND4x*_ASAP7* AND5x1_ASAP7* OR4x*_ASAP7* OR5x1_ASAP7* AO32x*_ASAP7* AO33x2_ASAP7* OA33x2_ASAP7* OA211x2_ASAP7* AO221x1_ASAP7*
-export PIN_DENSE_PAD_SITES = 0
+export PIN_DENSE_PAD_SITES = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SDC_FILE          = flow/rdm.sdc
@@ -81,9 +81,11 @@ export ROUTE_THREADS     = 14
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
 
 # Timing ECO
-# With a single routing pass the ECO is off, since its detailed route would start over.
-export ECO_ROUNDS        = 0
-export ECO_HOLD_MARGIN_PS = 2
+# The margins cover the nets that the repairs create, which are estimated from placement until
+# sign-off extracts their routes.
+export ECO_ROUNDS        = 1
+export ECO_HOLD_MARGIN_PS = 5
+export ECO_SETUP_MARGIN_PS = 5
 
 # IR drop
 export SOFT_BANK_MW      = 3.0
