@@ -263,7 +263,8 @@ DRT-1231 at the scan pins of flops that the repair had not touched (runs
 route-3 and eco-1), so the design is routed in full once more. The stage
 costs about as much time as the route stage.
 
-``ECO_ROUNDS`` is 1. With 0 the stage writes the routed database as it is.
+``ECO_ROUNDS`` is 0 at present, and the stage then writes the routed
+database as it is.
 
 GDS and views
 ~~~~~~~~~~~~~

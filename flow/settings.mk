@@ -81,9 +81,10 @@ export ROUTE_THREADS     = 14
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
 
 # Timing ECO
-# The margins cover the nets that the repairs create, which are estimated from placement until
-# sign-off extracts their routes.
-export ECO_ROUNDS        = 1
+# The margins cover the nets that the repairs create, which have no parasitics until sign-off
+# extracts their routes. The ECO routes the design in full again, and the flow runs it only once
+# it has been judged through sign-off.
+export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SETUP_MARGIN_PS = 5
 
