@@ -131,9 +131,10 @@ of ``PIN_DENSE_MASTERS`` with five or more signal pins at 0.6 or more a
 site, such as ``OA33x2``. ``PIN_DENSE_PAD_SITES`` sets the sites on each
 side, and placement, the tree, global route and the ECO all legalize with
 it. One site took the router's violations from 444 to 306 and the LVS
-shorts from 40 to 31, and setup at SS from -23.0 to -45.4 ps (run
-route-5). The flow keeps one site, since the timing ECO repairs setup on
-the routed design.
+shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps (run
+route-5). With the pipelined register read, one site left setup at
+global route at -135.3 ps on 1,077 endpoints (run grt-9), so the setting
+is 0 and the flow packs those cells.
 
 IR drop
 ~~~~~~~
