@@ -132,9 +132,8 @@ site, such as ``OA33x2``. ``PIN_DENSE_PAD_SITES`` sets the sites on each
 side, and placement, the tree, global route and the ECO all legalize with
 it. One site took the router's violations from 444 to 306 and the LVS
 shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps (run
-route-5). With the pipelined register read, one site left setup at
-global route at -135.3 ps on 1,077 endpoints (run grt-9), so the setting
-is 0 and the flow packs those cells.
+route-5). The setting is 0 and the flow packs those cells until a full
+run has judged the padding.
 
 IR drop
 ~~~~~~~

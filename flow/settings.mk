@@ -39,8 +39,7 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 export PLACE_DENSITY     = 0.62
 # Cells with five or more signal pins at 0.6 or more a site, padded at legalization
 # One site each side took the router's violations from 444 to 306 but setup at SS from -23.0 to
-# -45.4 ps (route-5), and setup at global route to -135.3 ps on 1,077 endpoints (grt-9), so the
-# flow keeps none.
+# -45.4 ps (route-5). The flow keeps none until a full run has judged it.
 export PIN_DENSE_MASTERS = AND4x*_ASAP7* AND5x1_ASAP7* OR4x*_ASAP7* OR5x1_ASAP7* AO32x*_ASAP7* AO33x2_ASAP7* OA33x2_ASAP7* OA211x2_ASAP7* AO221x1_ASAP7*
 export PIN_DENSE_PAD_SITES = 0
 export MIN_ROUTING_LAYER = M2
