@@ -60,12 +60,16 @@ route-4      detailed route, five passes   -27.82     -247.96    5.72        0  
 signoff-3    release sign-off, extracted   -23.0      -200.3     -13.8       0         2 rules   FAIL verdict
 views-2      hand-off views, read back     -23.0      n/a        -13.8       n/a       n/a       all views read
 route-5      cell padding, five passes     -41.90     -2,969.79  4.21        0         306       38,621
+grt-9        pipelined read, padding       -135.29    -26,095    stopped     0         n/a       n/a
+eco-1        ECO repairs, release route    +1.76      0          5.00        n/a       stopped   +0.1%
+ir-4         IR drop by layer, SRAM halo   n/a        n/a        n/a         n/a       n/a       24.1 mV model
+cts-8        wide trunk, 128 taps          -30.14     n/a        5.00        n/a       n/a       363.5 ps grt
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``, ``route-5.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``, ``route-5.rst``, ``grt-9.rst``, ``eco-1.rst``, ``ir-4.rst``, ``cts-8.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS). views-1 builds and
@@ -73,3 +77,10 @@ reads back the views of the signoff-2 design, and its slack is that of the
 netlist, SPEF and ``func`` SDC views. signoff-3 is the sign-off of
 release 1.0, run by ``make signoff`` from a clean checkout, and views-2
 reads back the views of that build.
+
+The slack of grt-9 is that of the setup repair at global route. eco-1
+gives the ECO's repaired timing before its route, with margins of 5 ps and
+no parasitics on the new nets, and its route stopped with DRT-1231. ir-4
+and cts-8 are studies outside the flow. ir-4 gives its model's VSS drop
+at ``clock_node_72`` with the 0.5 um SRAM halo, and cts-8 the latest sink
+at SS on global route with its slack at placement.
