@@ -157,8 +157,8 @@ AHB-Lite slave
 
 Transfers are 32-bit words (``ahb_hsize`` 2). An IDLE or BUSY transfer gets a
 zero-wait OKAY. A NONSEQ or SEQ transfer to a core register waits while the
-access crosses to ``clk`` and back, 5 to 11 ``hclk`` cycles (a single
-access about 6 or 7, back-to-back accesses up to 11). A
+access crosses to ``clk`` and back, 5 to 10 ``hclk`` cycles (a single
+access about 6, back-to-back accesses up to 10). A
 transfer gets the two-cycle ERROR response when:
 
 - its size is not 32 bits, or its address is not mapped;

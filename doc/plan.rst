@@ -692,12 +692,8 @@ Save beats (formatter to ``rdm_harq``)
 Register access (``rdm_cdc`` to ``rdm_tables``)
   A one-cycle ``core_request`` with ``core_write``, ``core_address`` and
   ``core_wdata``, held stable until ``core_done``, a one-cycle pulse with
-  ``core_rdata`` and ``core_error``. ``core_done`` follows the request by
-  two cycles for a register and three for a descriptor. The tables register
-  the read decode ahead of the 64-word read multiplexer, so the held
-  address reaches only the decode in the crossing's one-period bound. On
-  the fabric side ``fabric_request`` is held high until the one-cycle
-  ``fabric_done``.
+  ``core_rdata`` and ``core_error``. On the fabric side ``fabric_request``
+  is held high until the one-cycle ``fabric_done``.
 
 Interrupt causes (core to ``rdm_cdc`` to ``rdm_ahb``)
   Four one-cycle pulses on ``clk`` (parity 0 done, parity 1 done,

@@ -302,31 +302,6 @@ module rdm_tables
     end
   end
 
-  // Register the read decode
-  // The multiplexer reads from these flops in the cycle after the access, so
-  // the held address of the crossing reaches only the decode in its bound.
-  logic [1:0][7:0] read_group;
-  logic [3:0]      read_word;
-  logic            read_layout;
-  logic            read_partition;
-  logic            read_status;
-  logic            read_arm;
-  logic            read_parity;
-  logic            read_write;
-  logic            read_error;
-
-  always_ff @(posedge clk) begin
-    read_group <= access_select;
-    read_word <= word_select;
-    read_layout <= hit_layout;
-    read_partition <= hit_partition;
-    read_status <= hit_status;
-    read_arm <= hit_arm;
-    read_parity <= address_parity;
-    read_write <= core_write;
-    read_error <= access_error;
-  end
-
   // Read the layout and partition words
   logic [31:0] layout_rdata;
   logic [31:0] partition_rdata;
@@ -339,8 +314,8 @@ module rdm_tables
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < LAYOUTS; l++) begin
         for (int i = 0; i < 4; i++) begin
-          layout_hit[i] = read_layout && read_group[p][l] && read_word[i];
-          partition_hit[i] = read_partition && read_group[p][l] && read_word[i];
+          layout_hit[i] = hit_layout && access_select[p][l] && word_select[i];
+          partition_hit[i] = hit_partition && access_select[p][l] && word_select[i];
           partition_rdata = partition_rdata
                           | ({partition_row_base[p][l][2*i+1], 4'd0, partition_bank[p][l][2*i+1],
                               partition_row_base[p][l][2*i], 4'd0, partition_bank[p][l][2*i]}
@@ -361,10 +336,10 @@ module rdm_tables
 
   always_comb begin
     register_rdata = layout_rdata | partition_rdata;
-    if (read_status) begin
+    if (hit_status) begin
       register_rdata = {23'd0, init_done, 4'd0, parity_open, armed};
-    end else if (read_arm) begin
-      register_rdata = {armed[read_parity], 7'd0, left_total[read_parity], accepted_count[read_parity], block_count[read_parity]};
+    end else if (hit_arm) begin
+      register_rdata = {armed[address_parity], 7'd0, left_total[address_parity], accepted_count[address_parity], block_count[address_parity]};
     end
   end
 
@@ -439,9 +414,7 @@ module rdm_tables
   end
 
   // Answer the register access
-  // A register answers one cycle after the access, from the registered decode.
   logic        direct_answer;
-  logic        direct_stage;
   logic [63:0] answer_entry;
 
   assign direct_answer = core_request && !desc_request;
@@ -449,18 +422,16 @@ module rdm_tables
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      direct_stage <= 1'b0;
       core_done <= 1'b0;
     end else begin
-      direct_stage <= direct_answer;
-      core_done <= direct_stage || desc_answer;
+      core_done <= direct_answer || desc_answer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (direct_stage) begin
-      core_error <= read_error;
-      core_rdata <= read_write ? 32'd0 : register_rdata;
+    if (direct_answer) begin
+      core_error <= access_error;
+      core_rdata <= core_write ? 32'd0 : register_rdata;
     end else if (desc_answer) begin
       core_error <= 1'b0;
       if (core_write) begin
