@@ -12,6 +12,12 @@ stages of ``make signoff`` after the route then ran by hand to save time:
 ``make gds``, then ``make views`` beside ``signoff run signoff/rdm.toml
 --record``, then the own checks. The timing ECO was off.
 
+The sign-off command took 63 minutes and ended::
+
+    SIGNOFF FAIL rdm (not signed off): 20 passed; failed: crossings, ir;
+    open: routing, drc, lvs, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
 The run failed by a wide margin, and the register read change has been
 reverted since (commit ``963619e``). The scan-out fix stays.
 
@@ -57,16 +63,18 @@ capacitance            none                              1 pin, 49.7 fF against 
 port skew at SS        67.0 ps, 8 registers              117.8 ps, 405 of 3,225
 clock slew at TT       75.4 ps, 12 pins                  158.3 ps, 21 pins
 router violations      444                               2,072
+routing shorts         66                                305
 LVS shorts             40                                79
 DRC                    M2.S.6 10, M3.S.6 1               M2.S.6 51, M3.S.6 68, M4.S.2 26,
                                                          M5.S.2 8, V4.S 3, V6.S 1
 crossings              pass                              fail (held address, scan end)
-ir                     VSS 3.17%                         within 3% on both nets
+ir                     VDD 2.53%, VSS 3.17%              VDD 2.57%, VSS 2.70%
 =====================  ================================  ================================
 
-The ir check passed on this layout, and sign-off asked for the pending row
-to be removed. The drop depends on where the clock buffers land (ir-4), so
-the row stays for the design of the current commit, whose placement is the
+Both nets met 3% on this layout, the worst at the descriptor tables, and
+the ir check failed only because its pending row had nothing left to
+cover. The drop depends on where the clock buffers land (ir-4), so the row
+stays for the design of the current commit, whose placement is the
 release's.
 
 The second crossing failure is a scan chain that ends on the first stage
@@ -78,9 +86,8 @@ placement does not hit the case, and the reorder has not been fixed yet.
 Not checked
 -----------
 
-The sign-off command's routing check had not finished when this record was
-written, so the sign-off verdict and its routing figures are not given
-here. ``runs/signoff.csv`` was returned to the release's figures, since the
-design of this run is no longer the one that the commit builds. The own
-checks ran after the sign-off command, and their results are not recorded
-here.
+``runs/signoff.csv`` was returned to the release's figures after the
+run's ``--record`` wrote it, since the design of this run is no longer the
+one that the commit builds. The own checks ran after the sign-off command,
+and their results are not recorded here. The ECO was not run on this
+design.
