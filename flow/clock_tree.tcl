@@ -211,10 +211,15 @@ proc split_groups {items count} {
 set node_master [$db findMaster $::env(CLOCK_NODE_BUFFER)]
 set ::node_count 0
 set ::taps {}
-proc build_node {items fanouts input} {
+set ::trunk_nets {}
+set ::trunk_levels $::env(CLOCK_TRUNK_LEVELS)
+proc build_node {items fanouts input {level 1}} {
     lassign [centroid $items] x y
     set net [place_clock_cell $::node_master "clock_node_$::node_count" $x $y $input]
     incr ::node_count
+    if {$level <= $::trunk_levels} {
+        lappend ::trunk_nets $net
+    }
     if {![llength $fanouts]} {
         foreach item $items {
             [lindex $item 0] connect $net
@@ -223,29 +228,34 @@ proc build_node {items fanouts input} {
         return
     }
     foreach group [split_groups $items [lindex $fanouts 0]] {
-        build_node $group [lrange $fanouts 1 end] $net
+        build_node $group [lrange $fanouts 1 end] $net [expr {$level + 1}]
     }
 }
 
 # Drive the root from the port, with repeaters on the way
+# The nets from the port buffer down to tree level CLOCK_TRUNK_LEVELS form the trunk, which
+# flow/cts.tcl routes wide. A repeat distance of 0 puts no repeater on the way.
 set core [$block getCoreArea]
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
 set x [expr {max([$core xMin], min([$core xMax], $port_x))}]
 set y [expr {max([$core yMin], min([$core yMax], $port_y))}]
 lassign [centroid $drivers] root_x root_y
 set net [place_clock_cell $node_master "clock_node_$::node_count" $x $y $clock_net]
+lappend ::trunk_nets $net
 incr ::node_count
 set repeat [expr {int($::env(CLOCK_TRUNK_REPEAT_UM) * $dbu)}]
-set steps [expr {(abs($root_x - $x) + abs($root_y - $y)) / $repeat}]
+set steps [expr {$repeat > 0 ? (abs($root_x - $x) + abs($root_y - $y)) / $repeat : 0}]
 for {set step 1} {$step <= $steps} {incr step} {
     set fraction [expr {double($step) / ($steps + 1)}]
     set net [place_clock_cell $node_master "clock_node_$::node_count" \
         [expr {int($x + ($root_x - $x) * $fraction)}] [expr {int($y + ($root_y - $y) * $fraction)}] $net]
+    lappend ::trunk_nets $net
     incr ::node_count
 }
 build_node $drivers $::env(CLOCK_TREE_FANOUTS) $net
 set loads [lsort -integer [lmap tap $::taps {lindex $tap 3}]]
 puts "cts: $::node_count tree buffers, [llength $::taps] taps with [lindex $loads 0] to [lindex $loads end] drivers"
+puts "cts: [llength $::trunk_nets] trunk nets, down to level $::trunk_levels below the port buffer"
 
 # Find the tap nearest to a location
 proc nearest_tap {x y} {

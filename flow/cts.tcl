@@ -1,6 +1,7 @@
 # Clock tree of rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
+source flow/padding.tcl
 read_db $out/stitched.odb
 read_kit_corners
 read_sdc $::env(SDC_FILE)
@@ -16,8 +17,8 @@ buffer_ports -inputs -outputs
 # Repair the stitched chains' long wires and the new port nets
 estimate_parasitics -placement
 repair_design
-# Pad the pin-dense cells as placement did
-set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
+# Pad the crowded pin-dense cells as placement did
+pad_pin_dense_cells
 detailed_placement
 
 # Take the SRAM clock pins off the core clock
@@ -34,7 +35,10 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the core clock"
 
 # Build the core clock's tree, then the fabric clock's
+# The tree builder no longer repairs clock nets, since it would put repeaters on the core
+# clock's trunk, which is routed wide instead.
 source flow/clock_tree.tcl
+set trunk_names [lmap net $::trunk_nets {$net getName}]
 clock_tree_synthesis -clk_nets hclk {*}$::env(CTS_ARGS) \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
@@ -136,6 +140,23 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     }
     incr leaf_count [llength $keyed]
 
+    # Keep a synchronizer's first stage off the end of the chain, as stitching does
+    # The chain's last flop drives its scan output, which would then fan out from a stage that
+    # may be metastable. The last other flop of the chain moves to the end instead.
+    set last [expr {[llength $order] - 1}]
+    set position $last
+    while {$position >= 0 && [string match *sync.data_stage* [lindex $order $position]]} {
+        incr position -1
+    }
+    if {$position < 0} {
+        error "cts: chain $index holds only synchronizer first stages"
+    }
+    if {$position != $last} {
+        set moved [lindex $order $position]
+        set order [concat [lreplace $order $position $position] [list $moved]]
+        puts "cts: chain $index ends on $moved instead of a synchronizer first stage"
+    }
+
     # Stitch the chain again from its input buffer to its output buffer
     set previous [$block findNet "scan_head_$index"]
     foreach name $order {
@@ -181,5 +202,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Route the trunk wide
+# The rule is assigned after the repairs, as cts-7 advises, to keep clear of ODB-0445. The
+# estimates above therefore time the trunk on the M5 clock model, which is slower than the
+# wide trunk.
+create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_RULE) -spacing $::env(CLOCK_TRUNK_RULE)
+foreach name $trunk_names {
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "cts: [llength $trunk_names] trunk nets under clock_trunk ($::env(CLOCK_TRUNK_RULE))"
 
 write_db $out/cts.odb

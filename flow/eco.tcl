@@ -1,6 +1,7 @@
 # Timing ECO of the routed rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
+source flow/padding.tcl
 read_db $out/routed.odb
 read_kit_corners
 set ::clock_tree_built 1
@@ -54,7 +55,7 @@ if {$::env(ECO_ROUNDS) > 0} {
         }
     }
     puts "eco: $resized resized cells legalized with the new ones"
-    set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
+    pad_pin_dense_cells
     detailed_placement
     foreach {inst master} $locked {
         $inst setPlacementStatus PLACED

@@ -1,5 +1,6 @@
 # Global route of rdm
 set out $::env(FLOW_DIR)
+source flow/padding.tcl
 read_db $out/cts.odb
 
 # Read the slow, typical and fast views as three corners
@@ -70,7 +71,7 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 
 
 # Legalize and route the changed nets
 step "incremental route"
-set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
+pad_pin_dense_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
 

@@ -32,8 +32,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM grid from their M4 rails up to M6
+# The core straps stop at this grid's halo. At 1.0 um, the placement halo, the M5 straps ended just
+# below the first rail above each bank, so that rail had no stack for 21.6 um and clock_node_72 on it
+# took signoff-3's worst VSS drop. At 0.5 um the straps reach the rails next to the banks.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

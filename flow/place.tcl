@@ -1,6 +1,7 @@
 # Placement repair and legalization of rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
+source flow/padding.tcl
 read_db $out/global_placed.odb
 read_kit_corner SS
 
@@ -18,9 +19,10 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-# Keep a site free beside the pin-dense cells, whose M1 pins crowd M2 access when they abut
+# Keep a site free beside the pin-dense cells where pins crowd, since abutting M1 pins crowd
+# the router's M2 access
 set_placement_padding -global -left 0 -right 0
-set_placement_padding -masters $::env(PIN_DENSE_MASTERS) -left $::env(PIN_DENSE_PAD_SITES) -right $::env(PIN_DENSE_PAD_SITES)
+pad_pin_dense_cells
 detailed_placement
 
 # Repair the remaining setup misses, then legalize again

@@ -37,11 +37,14 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 
 # Placement
 export PLACE_DENSITY     = 0.62
-# Cells with five or more signal pins at 0.6 or more a site, padded at legalization
-# One site each side took the router's violations from 444 to 306 but setup at SS from -23.0 to
-# -45.4 ps (route-5). The flow keeps none until a full run has judged it.
+# Cells with five or more signal pins at 0.6 or more a site, padded at legalization where the
+# signal pins of a 10 um bin exceed 12 a um2. One site each side on all of them took the router's
+# violations from 444 to 306 but setup at SS from -23.0 to -45.4 ps (route-5). On the release's
+# placement the limit picks 3,103 cells in 41 bins, the south-west corner's among them.
 export PIN_DENSE_MASTERS = AND4x*_ASAP7* AND5x1_ASAP7* OR4x*_ASAP7* OR5x1_ASAP7* AO32x*_ASAP7* AO33x2_ASAP7* OA33x2_ASAP7* OA211x2_ASAP7* AO221x1_ASAP7*
-export PIN_DENSE_PAD_SITES = 0
+export PIN_DENSE_PAD_SITES = 1
+export PIN_DENSE_BIN_UM  = 10
+export PIN_DENSE_LIMIT   = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SDC_FILE          = flow/rdm.sdc
@@ -50,11 +53,19 @@ export FLOW_SDC_MODE     = flow
 # Clock tree and repair
 export CTS_BUFFERS       = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ROOT_BUFFER   = BUFx12f_ASAP7_75t_SL
-export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-# Fanout of each tree level from the root down, each a power of two
-export CLOCK_TREE_FANOUTS   = 4 4 4
+# The tree builder builds only hclk. It no longer repairs clock nets, which put repeaters on the
+# core clock's trunk.
+export CTS_ARGS          = -sink_clustering_enable -dont_use_dummy_load
+# Fanout of each tree level from the root down, each a power of two. Eight taps a node at the
+# last level halve each tap's load and span, which in a tree of 64 taps could reach across a
+# bank column (cts-8).
+export CLOCK_TREE_FANOUTS   = 4 4 8
 export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_REPEAT_UM = 200
+export CLOCK_TRUNK_REPEAT_UM = 0
+# The nets from the port buffer down to this tree level, the taps' own nets included, are routed
+# at double width and spacing on M4 to M7. Double width halves the resistance of the trunk.
+export CLOCK_TRUNK_LEVELS   = 4
+export CLOCK_TRUNK_RULE     = M4:M7 *2
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 # A leaf buffer of this size drives its group of free registers as fast as the gate's clone
 # drives its own (cts-6).
