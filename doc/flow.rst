@@ -104,7 +104,10 @@ and M7 straps of 0.544 um every 5.4 um, which take about 24% of the tracks
 of each layer (``pdn_share.txt``). A ring in the core margin joins the M6
 strap ends. The M7 straps reach the north and south edges and the ring's M7
 sides run along the west and east edges, so the block has M7 supply pins on
-every edge. The SRAMs get M5 straps over their M4 rails. V6 cuts are set
+every edge. The SRAMs get M5 straps over their M4 rails, in a grid whose
+halo of 0.5 um lets the core's M5 straps reach the rails next to each
+bank. With a halo of 1.0 um the first rail above a bank had no stack for
+21.6 um and took signoff-3's worst VSS drop (run ir-4). V6 cuts are set
 78 nm apart, because pdngen's default array breaks the deck's V6 spacing.
 The stage fails on a supply pin without a net or a failed
 ``check_power_grid``.
@@ -126,14 +129,18 @@ placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
 the log shows a constraint that matched nothing.
 
-Legalization can keep free sites beside the pin-dense cells, the masters
-of ``PIN_DENSE_MASTERS`` with five or more signal pins at 0.6 or more a
-site, such as ``OA33x2``. ``PIN_DENSE_PAD_SITES`` sets the sites on each
-side, and placement, the tree, global route and the ECO all legalize with
-it. One site took the router's violations from 444 to 306 and the LVS
-shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps (run
-route-5). The setting is 0 and the flow packs those cells until a full
-run has judged the padding.
+Legalization keeps free sites beside the pin-dense cells where signal pins
+crowd. These are the masters of ``PIN_DENSE_MASTERS`` with five or more
+signal pins at 0.6 or more a site, such as ``OA33x2``. ``flow/padding.tcl``
+counts the signal pins in bins of ``PIN_DENSE_BIN_UM`` (10 um) and pads
+the pin-dense cells of each bin with more than ``PIN_DENSE_LIMIT`` (12)
+pins a square micrometre by ``PIN_DENSE_PAD_SITES`` (1) sites on each side.
+Placement, the tree, global route and the ECO all legalize with it. On the
+release's placement the limit picks 3,103 cells in 41 bins, most of them in
+the south-west corner beside the core tables' register read. Padding all
+9,058 pin-dense cells took the router's violations from 444 to 306 and the
+LVS shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps, since
+the placement changed far from the crowded corner as well (run route-5).
 
 IR drop
 ~~~~~~~
@@ -180,14 +187,23 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
 3. It cuts the free registers into groups alike and drives each from a
    leaf buffer, ``CLOCK_LEAF_BUFFER``, whose delay matches the clone's.
 4. It hangs these drivers on a tree of ``BUFx24`` nodes. Each level has
-   the fanout that ``CLOCK_TREE_FANOUTS`` gives it (4, 4 and 4 from the
+   the fanout that ``CLOCK_TREE_FANOUTS`` gives it (4, 4 and 8 from the
    root down). A node splits its drivers into that many groups of equal
    count, halving them across the longer side each time, and stands at
-   their centre, so that the 64 taps carry 44 or 45 drivers each. A buffer
-   at the ``clk`` port drives the root.
+   their centre, so that each of the 128 taps carries about 22 drivers. A
+   buffer at the ``clk`` port drives the root without repeaters.
 
-The tree builder then builds only the tree of ``hclk``, and repairs the
-long clock wires. Each SRAM hangs on a clock buffer of its own, driven from
+The nets from the port buffer down to the taps form the trunk. They are
+routed at double width and spacing on M4 to M7 under the non-default rule
+``clock_trunk`` (``CLOCK_TRUNK_RULE``), which halves their resistance. The
+rule is assigned at the end of the stage, after the repairs, so the
+stage's own estimates time the trunk on the M5 model and are slower than
+the routed trunk. With this tree the latest sink reached 363.5 ps at SS on
+global route, against 476.2 ps for the release's tree of 64 taps extracted
+(runs cts-8 and signoff-3).
+
+The tree builder then builds only the tree of ``hclk``. It no longer
+repairs the long clock wires, since that put repeaters on the trunk. Each SRAM hangs on a clock buffer of its own, driven from
 the node one level above its nearest tap, so that its clock comes one stage
 ahead of the registers that launch into it. An SRAM input needs 50 ps of
 hold, and the grant path into the SRAM has the slack to pay for the earlier
@@ -208,7 +224,9 @@ shift paths get hold repair.
 Once the tree is timed, each scan chain is reordered by clock leaf within
 its own flops and ports: the flops of one leaf stay together in their
 stitching order, and the leaves follow each other by their latest arrival,
-latest first. The new order is written to ``scan_chains_cts.txt``. A shift
+latest first. As in stitching, a synchronizer's first stage never ends a
+chain: the chain's last other flop moves to its end instead. The new order
+is written to ``scan_chains_cts.txt``. A shift
 path then never steps from an early-clocked flop to a late-clocked one, and
 most shift paths join two flops of one leaf, which share their whole clock
 path and so carry no derate between branches. The reordered chains are

@@ -442,6 +442,39 @@ acknowledge bits pass through two-flop synchronizers. Clock gates
 (``rdm_clock_gate``) cut the clock to the large register arrays when they are
 not written.
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree must reach every sink, SRAM clock pins included, within
+350 ps at SS. It has seven stages: the port buffer, the root, two node
+levels, the tap, the gate clone or leaf buffer, and the register's clock
+pin. The budget below follows the path to the latest sink. The planned
+column is the tree of 128 taps with a trunk of double width and spacing on
+M4 to M7, on global-route parasitics (run cts-8). The last column is the
+release's tree of 64 taps, on placement parasitics with the flow's M5 clock
+model.
+
+=====================================  =========  ===============  ============
+Stage                                  Budget     Planned, global  Release,
+                                                  route            placement
+=====================================  =========  ===============  ============
+Clock port and port buffer             40 ps      39.6 ps          38.7 ps
+Root, with the wire from the port      60 ps      64.3 ps          78.2 ps
+First node level                       75 ps      83.0 ps          108.6 ps
+Second node level                      50 ps      54.0 ps          40.7 ps
+Tap                                    60 ps      62.8 ps          44.4 ps
+Gate clone or leaf buffer, with wire   55 ps      55.2 ps          184.4 ps
+Register clock pin                     10 ps      7.2 ps           4.4 ps
+Latest sink                            350 ps     366.3 ps         499.4 ps
+=====================================  =========  ===============  ============
+
+The wide trunk takes most of the resistance out of the long node nets, and
+the taps at eight per node halve each tap's span and load, which was the
+release's slowest stage. The planned tree still misses the budget by about
+16 ps at the root and the first node level. Meeting it with margin needs one
+stage fewer, which a tree of fewer, stronger levels did not give (run
+cts-8), so the figure stays open.
+
 Scan
 ----
 
