@@ -93,9 +93,10 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 
 # Timing ECO
 # The margins cover the nets that the repairs create, which have no parasitics until sign-off
-# extracts their routes. The ECO routes the design in full again. Its detailed route needs about
-# 44 GB at 8 threads as well as at 14, so nothing else can run beside it (eco-2).
-export ECO_ROUNDS        = 1
+# extracts their routes. The ECO routes the design in full again, which doubles the route's time,
+# and the flow runs it once its second route has been judged. That route needs about 44 GB at
+# 8 threads as well as at 14, so nothing else can run beside it (eco-2).
+export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SETUP_MARGIN_PS = 5
 
