@@ -55,10 +55,10 @@ the block at its edges and through the bumps on its M7 straps.
 Figure                                       Value                  Run
 ===========================================  =====================  =========
 Die size                                     217.296 x 345.6 um     views-2
-Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-3
+Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-5
 Signal pins in ``rdm.lef``                   1,311                  views-2
 Layers obstructed in ``rdm.lef``             M1 to M7               views-2
-Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-3
+Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-5
 ===========================================  =====================  =========
 
 Pins by neighbour
@@ -125,21 +125,20 @@ through a lattice of flip-chip power bumps on the block's M7 straps.
 ``scripts/bump_lattice.py`` computes the points from the routed database,
 and ``signoff/rdm.toml`` holds them under ``power.sources`` in um from the
 die's south-west corner. Sign-off's IR check was run with exactly these
-points, each taken as an ideal supply. The worst VSS point lies at a clock
-tree buffer near (164.1, 216.5) um and the worst VDD point at the west edge
-of a descriptor table, so if your bumps fall elsewhere on the block, the
-drop must be measured again. With this lattice the VSS drop is 0.17 points
-over the 3% limit, which the block has yet to meet. Your own drop from the bumps to the supply adds to the block's, so
+points, each taken as an ideal supply. The worst point of each net lies
+at a descriptor table, near (99.5, 47.5) um for VDD and (99.5, 70.9) um for
+VSS, so if your bumps fall elsewhere on the block, the drop must be
+measured again. With this lattice both nets meet the 3% limit. Your own drop from the bumps to the supply adds to the block's, so
 the chip's budget must leave room for the block's figure below.
 
 ==================================================  =========================  =========
 Figure                                              Value                      Run
 ==================================================  =========================  =========
-M6 and M7 strap share                               23.8% and 23.9%            signoff-3
+M6 and M7 strap share                               23.8% and 23.9%            signoff-5
 M7 straps in ``rdm.lef``                            41 VDD, 42 VSS             views-2
-Power on the workload, TT, 0.7 V (estimate)         112.2 mW                   signoff-3
-Static drop with the 36 um lattice (estimate)       VDD 2.53% (17.7 mV),       signoff-3
-                                                    VSS 3.17% (22.2 mV)
+Power on the workload, TT, 0.7 V (estimate)         110.1 mW                   signoff-5
+Static drop with the 36 um lattice (estimate)       VDD 2.51% (17.5 mV),       signoff-5
+                                                    VSS 2.64% (18.5 mV)
 Static drop fed at the strap ends only, at          VDD 9.61% (67.25 mV),      ir-2
 placement                                           VSS 9.26% (64.80 mV)
 ==================================================  =========================  =========
@@ -163,8 +162,9 @@ Clock      Port        Period    Shift mode  Domain
 
 The two clocks are asynchronous, and both ports are near the middle of the
 south edge. From the ``clk`` port, a port buffer, the root and two levels
-of nodes take the clock to 64 taps, and each tap drives clock gate clones
-and leaf buffers of up to 24 registers each (run cts-7). Each SRAM is
+of nodes take the clock to 128 taps, and each tap drives clock gate clones
+and leaf buffers of up to 24 registers each (runs cts-8 and signoff-5).
+The nets from the port buffer to the taps are routed wide. Each SRAM is
 clocked one stage ahead of the registers that launch into it.
 
 The port budgets in `Timing`_ count from the mean clock arrival at the
@@ -176,24 +176,24 @@ delay of at most 350 ps, which the block does not yet meet.
 ===================================  ===================  =============  =============  =========
 Figure                               SS                   TT             FF             Run
 ===================================  ===================  =============  =============  =========
-``clk`` insertion delay              476.2 ps             not measured   not measured   signoff-3
-``clk`` mean arrival                 367.7 ps             not measured   not measured   signoff-3
-``clk`` earliest sink                293.0 ps             not measured   not measured   signoff-3
-``clk`` mean arrival at the port     339.9 ps             277.4 ps       246.0 ps       signoff-3
+``clk`` insertion delay              395.2 ps             not measured   not measured   signoff-5
+``clk`` mean arrival                 334.2 ps             not measured   not measured   signoff-5
+``clk`` earliest sink                291.1 ps             not measured   not measured   signoff-5
+``clk`` mean arrival at the port     309.7 ps             258.9 ps       233.1 ps       signoff-5
 registers
-Port skew at the port registers,     67.0 ps              68.2 ps        71.9 ps        signoff-3
+Port skew at the port registers,     38.1 ps              39.3 ps        40.7 ps        signoff-5
 sign-off's bound 47.2 ps
-Clock slew, bound 60 ps              not recorded         75.4 ps on 12  not recorded   signoff-3
+Clock slew, bound 60 ps              not recorded         112.8 ps on 8  not recorded   signoff-5
                                                           clock pins
-``hclk`` insertion delay             84.3 ps              not measured   not measured   signoff-3
-``hclk`` mean arrival at the port    73.3 ps              54.5 ps        44.7 ps        signoff-3
+``hclk`` insertion delay             85.3 ps              not measured   not measured   signoff-5
+``hclk`` mean arrival at the port    73.9 ps              55.2 ps        45.5 ps        signoff-5
 registers
 ===================================  ===================  =============  =============  =========
 
 The insertion delays, mean and earliest arrivals are from
 ``scripts/check_clock_tree.py`` on the extracted routed design at SS with
 the 5% late derate, over 30,110 ``clk`` and 132 ``hclk`` sinks. The means
-at the port registers and the port skew are sign-off's, over the 3,228
+at the port registers and the port skew are sign-off's, over the 3,225
 ``clk`` and 114 ``hclk`` port registers in each corner. No run has measured
 the insertion delay at TT or FF, so take those arrivals from the hand-off
 netlist and SPEF.
@@ -309,9 +309,9 @@ capture mode at speed is constrained.
 ===================================================  =========================  =========
 Figure                                               Value                      Run
 ===================================================  =========================  =========
-Scan shift simulation of the final netlist           46 chains pass             signoff-3
-Shift setup at SS                                    -23.0 ps on 7 endpoints    signoff-3
-Shift hold at FF                                     -13.8 ps on 120            signoff-3
+Scan shift simulation of the final netlist           46 chains pass             signoff-5
+Shift setup at SS                                    -21.0 ps on 7 endpoints    signoff-5
+Shift hold at FF                                     -19.9 ps on 128            signoff-5
                                                      endpoints
 ===================================================  =========================  =========
 
@@ -353,12 +353,12 @@ with its figure in ``signoff/pending``.
 ===================================  ===================================  =========
 Figure                               Value                                Run
 ===================================  ===================================  =========
-Setup, func, SS                      -23.0 ps on 28 endpoints             signoff-3
-Output setup, func, SS               +19.9 ps                             signoff-3
-Setup, func, TT and FF               +98.8 ps and +144.8 ps               signoff-3
-Hold, func, SS, TT and FF            +8.9, +2.5 and -13.8 ps              signoff-3
-Output hold, func, FF                met                                  signoff-3
-Sign-off verdict                     FAIL                                 signoff-3
+Setup, func, SS                      -21.3 ps on 59 endpoints             signoff-5
+Output setup, func, SS               +3.4 ps                              signoff-5
+Setup, func, TT and FF               +91.3 ps and +133.5 ps               signoff-5
+Hold, func, SS, TT and FF            +9.6, -4.2 and -19.9 ps              signoff-5
+Output hold, func, FF                +28.6 ps                             signoff-5
+Sign-off verdict                     FAIL                                 signoff-5
 ===================================  ===================================  =========
 
 SRAM figures

@@ -623,13 +623,15 @@ next, 38.4 um, misses by 0.08% on VDD. Because the descriptor tables decide
 the margin, a chip that moves the lattice against the block must measure
 the drop again.
 
-On the release design the same lattice gives 17.7 mV (2.53%) on VDD and
-22.2 mV (3.17%) on VSS, at 112.2 mW (run signoff-3). VSS is then worst at
-the clock tree buffer ``clock_node_72`` at (164.1, 216.5) um, not at a
-table. No finer pitch is open, since 36 um is the finest whose bumps of one
-net stand 50 um apart, so the remaining 1.2 mV must come from the grid
-under the bumps, for example from wider M5 straps or M2 rails near the
-clock tree's node buffers. To write the lattice into ``signoff/rdm.toml``, run from
+On the release design the same lattice gave 17.7 mV (2.53%) on VDD and
+22.2 mV (3.17%) on VSS, at 112.2 mW (run signoff-3). VSS was then worst at
+the clock tree buffer ``clock_node_72`` at (164.1, 216.5) um, on a rail
+whose core M5 straps stopped at the SRAM grid's halo (run ir-4). No finer
+pitch is open, since 36 um is the finest whose bumps of one net stand
+50 um apart, so the grid under the bumps had to carry more. With the SRAM
+grid's halo at 0.5 um the straps reach that rail, and the lattice gives
+17.5 mV (2.51%) on VDD and 18.5 mV (2.64%) on VSS, both worst at the
+descriptor tables, at 110.1 mW (run signoff-5). To write the lattice into ``signoff/rdm.toml``, run from
 the repository root::
 
     openroad -python scripts/bump_lattice.py --pitch 36
