@@ -155,7 +155,7 @@ stitch: $(F)/stitched.odb
 
 # Clock tree
 $(F)/inputs/cts.sha: $(F)/inputs/stitch.sha FORCE
-	$(call record,$(F)/inputs/stitch.sha flow/cts.tcl flow/clock_tree.tcl flow/kit.tcl $(SDC_FILE),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_ARGS) $(CLOCK_TREE_FANOUTS) $(CLOCK_NODE_BUFFER) $(CLOCK_TRUNK_REPEAT_UM) $(CLOCK_TRUNK_LEVELS) $(CLOCK_TRUNK_RULE) $(CLOCK_GATE_CELL) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN_UM) $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN_PS) $(SETUP_REPAIR_ARGS) $(HOLD_MARGIN_PS) $(FLOW_DONT_USE))
+	$(call record,$(F)/inputs/stitch.sha flow/cts.tcl flow/clock_tree.tcl flow/kit.tcl $(SDC_FILE),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_ARGS) $(CLOCK_TREE_FANOUTS) $(CLOCK_NODE_BUFFER) $(CLOCK_TRUNK_REPEAT_UM) $(CLOCK_TRUNK_LEVELS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_GATE_CELL) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN_UM) $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN_PS) $(SETUP_REPAIR_ARGS) $(HOLD_MARGIN_PS) $(FLOW_DONT_USE))
 
 $(F)/cts.odb: $(F)/inputs/cts.sha $(F)/stitched.odb
 	$(call timed,cts,$(OPENROAD) flow/cts.tcl)

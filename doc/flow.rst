@@ -194,13 +194,18 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
    buffer at the ``clk`` port drives the root without repeaters.
 
 The nets from the port buffer down to the taps form the trunk. They are
-routed at double width and spacing on M4 to M7 under the non-default rule
-``clock_trunk`` (``CLOCK_TRUNK_RULE``), which halves their resistance. The
-rule is assigned at the end of the stage, after the repairs, so the
+routed wide on M4 to M7 under the non-default rule ``clock_trunk``, with
+the widths of ``CLOCK_TRUNK_WIDTH`` and the spacings of
+``CLOCK_TRUNK_SPACING``. The kit allows on each layer only the widths of
+its width table, 0.024, 0.12 and 0.216 um and up on M4 and M5 and 0.032,
+0.16 and 0.288 um and up on M6 and M7, so the trunk takes the second
+width of each table, 0.12 and 0.16 um. A rule of double width broke the
+tables and gave 1,431 router markers and six DRC rules (run signoff-5).
+The rule is assigned at the end of the stage, after the repairs, so the
 stage's own estimates time the trunk on the M5 model and are slower than
-the routed trunk. With this tree the latest sink reached 363.5 ps at SS on
-global route, against 476.2 ps for the release's tree of 64 taps extracted
-(runs cts-8 and signoff-3).
+the routed trunk. With a trunk of double width the latest sink reached
+395.2 ps at SS extracted, against 476.2 ps for the release's tree of 64
+taps (runs signoff-5 and signoff-3).
 
 The tree builder then builds only the tree of ``hclk``. It no longer
 repairs the long clock wires, since that put repeaters on the trunk. Each SRAM hangs on a clock buffer of its own, driven from

@@ -207,10 +207,10 @@ report_design_area
 # The rule is assigned after the repairs, as cts-7 advises, to keep clear of ODB-0445. The
 # estimates above therefore time the trunk on the M5 clock model, which is slower than the
 # wide trunk.
-create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_RULE) -spacing $::env(CLOCK_TRUNK_RULE)
+create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
 foreach name $trunk_names {
     assign_ndr -ndr clock_trunk -net $name
 }
-puts "cts: [llength $trunk_names] trunk nets under clock_trunk ($::env(CLOCK_TRUNK_RULE))"
+puts "cts: [llength $trunk_names] trunk nets under clock_trunk, widths $::env(CLOCK_TRUNK_WIDTH) um"
 
 write_db $out/cts.odb

@@ -63,9 +63,12 @@ export CLOCK_TREE_FANOUTS   = 4 4 8
 export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 0
 # The nets from the port buffer down to this tree level, the taps' own nets included, are routed
-# at double width and spacing on M4 to M7. Double width halves the resistance of the trunk.
+# wide on M4 to M7. The kit allows on each layer only the widths of its width table, so the trunk
+# takes the next one above the minimum, five times as wide. Double width broke the table and gave
+# 1,431 router markers (signoff-5).
 export CLOCK_TRUNK_LEVELS   = 4
-export CLOCK_TRUNK_RULE     = M4:M7 *2
+export CLOCK_TRUNK_WIDTH    = M4 0.12 M5 0.12 M6 0.16 M7 0.16
+export CLOCK_TRUNK_SPACING  = M4 0.072 M5 0.072 M6 0.072 M7 0.072
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 # A leaf buffer of this size drives its group of free registers as fast as the gate's clone
 # drives its own (cts-6).
