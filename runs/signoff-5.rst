@@ -109,8 +109,8 @@ Next
 
 The trunk needs a rule of legal widths, 0.12 um on M4 and M5 and 0.16 um
 on M6 and M7 (run route-6 has since routed it), or a routing of its own on
-M6 and M7, whose default wires
-have about 40% less resistance than those of M4 and M5. The timing ECO
+M6 and M7, whose default wires have about 40% less resistance than those
+of M4 and M5. The timing ECO
 (off in this run) is still the fix for the remaining setup, hold and slew
 misses. The crowded-bin padding should give way to a fix of the core
 tables' register read itself.
