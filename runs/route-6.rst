@@ -56,6 +56,9 @@ On trunk nets                  1,431               206
 Other violations               548                 789
 Other, x 5 to 60, y 0 to 50    406                 688
 um
+Insertion delay, SS,           395.2 ps            406.3 ps
+extracted
+Clock skew over the sinks      104.0 ps            121.9 ps
 Peak memory of the router      not recorded        43.6 GB
 Route time                     4,524 s             4,956 s
 =============================  ==================  ==================
@@ -69,14 +72,22 @@ there moves between runs with the route itself (321 in the release, 406
 in signoff-5, 688 here), so that corner remains the main cause of the
 routing, DRC and LVS misses.
 
+Both routed databases were then extracted by ``flow/extract.tcl`` and
+measured by ``scripts/check_clock_tree.py`` with that SPEF. The double
+width gives the 395.2 ps that ``make signoff`` measured on the hand-off
+SPEF, and the legal widths give::
+
+    check_clock_tree: clk: 30110 sinks, arrival min 284.4 max 406.3 mean 339.9 ps, skew 121.9 ps, insertion delay 406.3 ps
+
+The wider wire carries more capacitance, so the trunk is 11 ps slower
+than at double width, though still 70 ps faster than the release's tree.
+
 The flow now takes these widths (``CLOCK_TRUNK_WIDTH`` and
 ``CLOCK_TRUNK_SPACING`` in ``flow/settings.mk``).
 
 Not checked
 -----------
 
-Neither extraction nor sign-off ran on this database, so its insertion
-delay, clock slew, port skew, DRC and LVS are not known. The five-times
-width adds capacitance as well as removing resistance, and cts-8 found
-that three times the width gained nothing over twice. Which vias and
+Sign-off did not run on this database, so its clock slew, port skew,
+slack, DRC and LVS are not known. Which vias and
 stubs give the 177 ``Rect Only`` markers on M4 was not traced.
