@@ -136,7 +136,7 @@ global-place: $(F)/global_placed.odb
 
 # Placement repair and detailed placement
 $(F)/inputs/place.sha: $(F)/inputs/global_place.sha FORCE
-	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/padding.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PIN_DENSE_MASTERS) $(PIN_DENSE_PAD_SITES) $(PIN_DENSE_BIN_UM) $(PIN_DENSE_LIMIT))
+	$(call record,$(F)/inputs/global_place.sha flow/place.tcl flow/padding.tcl flow/kit.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DETAIL_PAD_SITES) $(PIN_DENSE_MASTERS) $(PIN_DENSE_PAD_SITES) $(PIN_DENSE_BIN_UM) $(PIN_DENSE_LIMIT))
 
 $(F)/placed.odb: $(F)/inputs/place.sha $(F)/global_placed.odb
 	$(call timed,place,$(OPENROAD) flow/place.tcl)
@@ -184,13 +184,13 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 # With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
 	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,extract,EXTRACT_DB=routed $(OPENROAD) flow/extract.tcl))
 	$(call timed,eco,$(OPENROAD) flow/eco.tcl)
-	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl))
+	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,flow/eco_route.sh env $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))))
 
 eco: $(F)/final.odb
 

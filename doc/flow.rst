@@ -129,18 +129,20 @@ placement again on 8 threads, and reports setup
 slack at SS, ``check_placement`` and utilization. The make rule fails when
 the log shows a constraint that matched nothing.
 
-Legalization keeps free sites beside the pin-dense cells where signal pins
-crowd. These are the masters of ``PIN_DENSE_MASTERS`` with five or more
-signal pins at 0.6 or more a site, such as ``OA33x2``. ``flow/padding.tcl``
-counts the signal pins in bins of ``PIN_DENSE_BIN_UM`` (10 um) and pads
-the pin-dense cells of each bin with more than ``PIN_DENSE_LIMIT`` (12)
-pins a square micrometre by ``PIN_DENSE_PAD_SITES`` (1) sites on each side.
-Placement, the tree, global route and the ECO all legalize with it. On the
-release's placement the limit picks 3,103 cells in 41 bins, most of them in
-the south-west corner beside the core tables' register read. Padding all
-9,058 pin-dense cells took the router's violations from 444 to 306 and the
-LVS shorts from 40 to 31, but setup at SS from -23.0 to -45.4 ps, since
-the placement changed far from the crowded corner as well (run route-5).
+Legalization keeps ``DETAIL_PAD_SITES`` (1) free sites beside every cell,
+which the one site of padding in global placement already budgets for,
+and more beside the pin-dense cells where signal pins crowd. These are the
+masters of ``PIN_DENSE_MASTERS`` with five or more signal pins at 0.6 or
+more a site, such as ``OA33x2``. ``flow/padding.tcl`` counts the signal
+pins in bins of ``PIN_DENSE_BIN_UM`` (10 um) and pads the pin-dense cells
+of each bin with more than ``PIN_DENSE_LIMIT`` (12) pins a square
+micrometre by ``PIN_DENSE_PAD_SITES`` (2) sites on each side. Placement,
+the tree and global route all legalize with it, and the ECO pads its new
+cells by the sites that every cell gets. The cells take 37% of the core
+outside the macros, so the padding costs little room. Padding all 9,058
+pin-dense cells by one site, with none beside other cells, took the
+router's violations from 444 to 306 and the LVS shorts from 40 to 31
+(run route-5).
 
 IR drop
 ~~~~~~~
@@ -180,7 +182,7 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
 
 1. It removes any buffers that placement put on the clock nets.
 2. It cuts the registers of each clock gate into local groups of at most
-   ``CLOCK_LEAF_SIZE`` (24) registers and ``CLOCK_LEAF_SPAN_UM`` (40 um) of
+   ``CLOCK_LEAF_SIZE`` (24) registers and ``CLOCK_LEAF_SPAN_UM`` (30 um) of
    width plus height, and gives each group a clone of the gate, upsized to
    ``CLOCK_GATE_CELL``, at the group's centre. A clone takes the gate's
    clock, enable and test enable.
@@ -193,7 +195,8 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
    their centre, so that each of the 128 taps carries about 22 drivers. A
    buffer at the ``clk`` port drives the root without repeaters.
 
-The nets from the port buffer down to the taps form the trunk. They are
+The nets from the port buffer down to the last nodes above the taps
+(``CLOCK_TRUNK_LEVELS`` 3) form the trunk, 22 nets in all. They are
 routed wide on M4 to M7 under the non-default rule ``clock_trunk``, with
 the widths of ``CLOCK_TRUNK_WIDTH`` and the spacings of
 ``CLOCK_TRUNK_SPACING``. The kit allows on each layer only the widths of
@@ -205,7 +208,10 @@ The rule is assigned at the end of the stage, after the repairs, so the
 stage's own estimates time the trunk on the M5 model and are slower than
 the routed trunk. With a trunk of double width the latest sink reached
 395.2 ps at SS extracted, against 476.2 ps for the release's tree of 64
-taps (runs signoff-5 and signoff-3).
+taps (runs signoff-5 and signoff-3). The 128 taps' own nets keep the
+default rule. Wide, they ran into the crowded corners to reach their
+drivers, took tracks there and gave 177 ``Rect Only`` markers on M4 where
+the wide wire met the pins' vias (run route-6).
 
 The tree builder then builds only the tree of ``hclk``. It no longer
 repairs the long clock wires, since that put repeaters on the trunk. Each SRAM hangs on a clock buffer of its own, driven from
@@ -275,16 +281,17 @@ margin of ``ECO_HOLD_MARGIN_PS`` (5 ps) and setup with a margin of
 ``ECO_SETUP_MARGIN_PS`` (5 ps). The margins cover the nets that the
 repairs create, which have no parasitics until sign-off extracts them.
 Legalization moves only the new cells and those that the repair resized.
-The stage then takes the wires off every signal net and writes
+The stage then takes the wires off the nets of every new, resized, moved
+or removed cell, routes those nets globally beside the others, and writes
 ``eco.odb``.
 
-``flow/eco_route.tcl`` routes that database again from global route on,
-with the same layer adjustments, passes and threads as the route stage,
-fills the rows and writes ``final.odb``, ``final.def`` and ``final.v``. A
-detailed route on top of the old wires stopped in its first pass with
-DRT-1231 at the scan pins of flops that the repair had not touched (runs
-route-3 and eco-1), so the design is routed in full once more. The stage
-costs about as much time as the route stage.
+``flow/eco_route.sh`` runs ``flow/eco_route.tcl``, which routes the
+changed nets in detail beside the wires that stay, with the route stage's
+passes and threads, fills the rows and writes ``final.odb``, ``final.def``
+and ``final.v``. A detailed route on top of old wires can stop in its first
+pass with DRT-1231 at pins of cells that the repair did not touch (runs
+route-3 and eco-1). The script then lists those pins, and its next attempt
+takes the wires off their nets as well, up to four attempts.
 
 ``ECO_ROUNDS`` is 0 at present, and the stage then writes the routed
 database as it is.

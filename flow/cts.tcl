@@ -18,7 +18,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 # Pad the crowded pin-dense cells as placement did
-pad_pin_dense_cells
+pad_cells
 detailed_placement
 
 # Take the SRAM clock pins off the core clock

@@ -1,7 +1,6 @@
 # Timing ECO of the routed rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
-source flow/padding.tcl
 read_db $out/routed.odb
 read_kit_corners
 set ::clock_tree_built 1
@@ -29,8 +28,26 @@ if {$::env(ECO_ROUNDS) > 0} {
     report_worst_slack -min
     report_tns
 
-    # Lock every placed cell, so that only new and resized cells move
+    # Note each cell's master, location and nets
     remove_fillers
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [$net getName]
+            }
+        }
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+
+    # Track the changes for an incremental global route
+    foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -start_incremental
+
+    # Lock every placed cell, so that only new and resized cells move
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -46,6 +63,7 @@ if {$::env(ECO_ROUNDS) > 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
     puts "eco: setup repair"
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
+
     # Free the resized cells, which may now overlap a neighbour
     set resized 0
     foreach {inst master} $locked {
@@ -55,7 +73,9 @@ if {$::env(ECO_ROUNDS) > 0} {
         }
     }
     puts "eco: $resized resized cells legalized with the new ones"
-    pad_pin_dense_cells
+    # Pad the new cells as every cell, but leave out the crowded bins' padding, which the new cells
+    # would move to other bins and then fail on the locked cells
+    set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
     detailed_placement
     foreach {inst master} $locked {
         $inst setPlacementStatus PLACED
@@ -63,13 +83,42 @@ if {$::env(ECO_ROUNDS) > 0} {
     check_placement -verbose
     report_design_area
 
-    # Take the wires off every signal net
-    # On a database that holds routes, the detailed router stopped at scan pins of unchanged flops
-    # that it found without an access point (DRT-1231, route-3 and eco-1), whether or not their
-    # nets had changed. flow/eco_route.tcl therefore routes the repaired design anew.
+    # Collect the nets of new, resized, moved and removed cells
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[info exists before($name)] && [lrange $before($name) 0 1] eq $now} {
+            unset before($name)
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+            }
+        }
+        if {[info exists before($name)]} {
+            foreach net_name [lindex $before($name) 2] {
+                dict set changed $net_name 1
+            }
+            unset before($name)
+        }
+    }
+    foreach name [array names before] {
+        foreach net_name [lindex $before($name) 2] {
+            dict set changed $net_name 1
+        }
+    }
+    puts "eco: [array size before] cells removed"
+
+    # Take the wires off the changed nets and route them globally
+    # The other nets keep their wires and guides, so that the detailed router works only where
+    # the repair changed the design.
     set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
+    foreach net_name [dict keys $changed] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
             continue
         }
         set wire [$net getWire]
@@ -78,7 +127,8 @@ if {$::env(ECO_ROUNDS) > 0} {
             incr cleared
         }
     }
-    puts "eco: wires taken off $cleared nets"
+    puts "eco: [dict size $changed] nets changed, wires taken off $cleared"
+    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
     write_db $out/eco.odb
     exit
 }

@@ -71,7 +71,7 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 
 
 # Legalize and route the changed nets
 step "incremental route"
-pad_pin_dense_cells
+pad_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired.rpt
 

@@ -1,10 +1,9 @@
-# Padding of pin-dense cells
+# Placement padding
 
-# Pad the pin-dense cells where signal pins crowd
-# Only bins whose signal pins exceed PIN_DENSE_LIMIT a square micrometre get padded cells, so
-# that the placement elsewhere stays as it is. Padding all 9,058 pin-dense cells cost 22 ps of
-# setup far from the crowded corner (route-5).
-proc pad_pin_dense_cells {} {
+# Pad every cell, and the pin-dense cells more where signal pins crowd
+# Only bins whose signal pins exceed PIN_DENSE_LIMIT a square micrometre get the wider padding.
+proc pad_cells {} {
+    set_placement_padding -global -left $::env(DETAIL_PAD_SITES) -right $::env(DETAIL_PAD_SITES)
     set sites $::env(PIN_DENSE_PAD_SITES)
     set block [ord::get_db_block]
     set bin [expr {round($::env(PIN_DENSE_BIN_UM) * [$block getDbUnitsPerMicron])}]

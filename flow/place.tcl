@@ -19,10 +19,9 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-# Keep a site free beside the pin-dense cells where pins crowd, since abutting M1 pins crowd
-# the router's M2 access
-set_placement_padding -global -left 0 -right 0
-pad_pin_dense_cells
+# Keep a site free beside every cell, and more beside the pin-dense cells where pins crowd,
+# since abutting M1 pins crowd the router's M2 access
+pad_cells
 detailed_placement
 
 # Repair the remaining setup misses, then legalize again

@@ -37,12 +37,16 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 
 # Placement
 export PLACE_DENSITY     = 0.62
-# Cells with five or more signal pins at 0.6 or more a site, padded at legalization where the
-# signal pins of a 10 um bin exceed 12 a um2. One site each side on all of them took the router's
-# violations from 444 to 306 but setup at SS from -23.0 to -45.4 ps (route-5). On the release's
-# placement the limit picks 3,103 cells in 41 bins, the south-west corner's among them.
+# Legalization keeps a site free beside every cell, which global placement's padding of one site
+# already budgets for. The signal pins of abutting cells crowd the router's access on M2, and
+# the cells take only 37% of the free core (grt of signoff-5).
+export DETAIL_PAD_SITES  = 1
+# Cells with five or more signal pins at 0.6 or more a site get two sites where the signal pins
+# of a 10 um bin exceed 12 a um2. One site on all of them, with none on other cells, took the
+# router's violations from 444 to 306 (route-5). On the release's placement the limit picks 3,103
+# cells in 41 bins, the south-west corner's among them.
 export PIN_DENSE_MASTERS = AND4x*_ASAP7* AND5x1_ASAP7* OR4x*_ASAP7* OR5x1_ASAP7* AO32x*_ASAP7* AO33x2_ASAP7* OA33x2_ASAP7* OA211x2_ASAP7* AO221x1_ASAP7*
-export PIN_DENSE_PAD_SITES = 1
+export PIN_DENSE_PAD_SITES = 2
 export PIN_DENSE_BIN_UM  = 10
 export PIN_DENSE_LIMIT   = 12
 export MIN_ROUTING_LAYER = M2
@@ -62,11 +66,12 @@ export CTS_ARGS          = -sink_clustering_enable -dont_use_dummy_load
 export CLOCK_TREE_FANOUTS   = 4 4 8
 export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 0
-# The nets from the port buffer down to this tree level, the taps' own nets included, are routed
-# wide on M4 to M7. The kit allows on each layer only the widths of its width table, so the trunk
-# takes the next one above the minimum, five times as wide. Double width broke the table and gave
-# 1,431 router markers (signoff-5).
-export CLOCK_TRUNK_LEVELS   = 4
+# The nets from the port buffer down to this tree level are routed wide on M4 to M7. The kit
+# allows on each layer only the widths of its width table, so the trunk takes the next one above
+# the minimum, five times as wide. Double width broke the table and gave 1,431 router markers
+# (signoff-5). The taps' own nets stay at the default rule: wide, they took tracks from the
+# crowded corners and gave 177 Rect Only markers at their pins (route-6).
+export CLOCK_TRUNK_LEVELS   = 3
 export CLOCK_TRUNK_WIDTH    = M4 0.12 M5 0.12 M6 0.16 M7 0.16
 export CLOCK_TRUNK_SPACING  = M4 0.072 M5 0.072 M6 0.072 M7 0.072
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
@@ -74,7 +79,9 @@ export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 # drives its own (cts-6).
 export CLOCK_LEAF_BUFFER    = BUFx6f_ASAP7_75t_SL
 export CLOCK_LEAF_SIZE      = 24
-export CLOCK_LEAF_SPAN_UM   = 40
+# A clone of 40 um span drove two registers 30 um apart over 129 um of wire, at 112.8 ps of
+# clock slew at TT (signoff-5).
+export CLOCK_LEAF_SPAN_UM   = 30
 export SRAM_CLOCK_BUFFER    = BUFx8_ASAP7_75t_SL
 export SETUP_MARGIN_PS   = 10
 export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
@@ -96,9 +103,9 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 
 # Timing ECO
 # The margins cover the nets that the repairs create, which have no parasitics until sign-off
-# extracts their routes. The ECO routes the design in full again, which doubles the route's time,
-# and the flow runs it once its second route has been judged. That route needs about 44 GB at
-# 8 threads as well as at 14, so nothing else can run beside it (eco-2).
+# extracts their routes. The ECO takes the wires off the changed nets only and routes them again
+# beside the others. Its detailed router needs about 44 GB, as the route stage's does, so
+# nothing else can run beside it (eco-2).
 export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SETUP_MARGIN_PS = 5
