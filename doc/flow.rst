@@ -293,8 +293,7 @@ pass with DRT-1231 at pins of cells that the repair did not touch (runs
 route-3 and eco-1). The script then lists those pins, and its next attempt
 takes the wires off their nets as well, up to four attempts.
 
-``ECO_ROUNDS`` is 0 at present, and the stage then writes the routed
-database as it is.
+With ``ECO_ROUNDS`` at 0 the stage writes the routed database as it is.
 
 GDS and views
 ~~~~~~~~~~~~~
