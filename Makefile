@@ -184,13 +184,13 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 # With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
 	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,extract,EXTRACT_DB=routed $(OPENROAD) flow/extract.tcl))
 	$(call timed,eco,$(OPENROAD) flow/eco.tcl)
-	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,flow/eco_route.sh env $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD))))
+	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl))
 
 eco: $(F)/final.odb
 

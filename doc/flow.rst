@@ -281,17 +281,18 @@ margin of ``ECO_HOLD_MARGIN_PS`` (5 ps) and setup with a margin of
 ``ECO_SETUP_MARGIN_PS`` (5 ps). The margins cover the nets that the
 repairs create, which have no parasitics until sign-off extracts them.
 Legalization moves only the new cells and those that the repair resized.
-The stage then takes the wires off the nets of every new, resized, moved
-or removed cell, routes those nets globally beside the others, and writes
-``eco.odb``.
+The stage then routes the nets of every new, resized, moved or removed
+cell globally beside the others, takes the wires off every signal net and
+writes ``eco.odb``. ``flow/eco_route.tcl`` routes that database in detail
+from its guides, with the route stage's passes and threads, fills the rows
+and writes ``final.odb``, ``final.def`` and ``final.v``.
 
-``flow/eco_route.sh`` runs ``flow/eco_route.tcl``, which routes the
-changed nets in detail beside the wires that stay, with the route stage's
-passes and threads, fills the rows and writes ``final.odb``, ``final.def``
-and ``final.v``. A detailed route on top of old wires can stop in its first
-pass with DRT-1231 at pins of cells that the repair did not touch (runs
-route-3 and eco-1). The script then lists those pins, and its next attempt
-takes the wires off their nets as well, up to four attempts.
+A detailed route on top of the old wires, with only the changed nets
+taken off, stopped in its first pass with DRT-1231 at a pin of a cell that
+the repair had not touched (runs route-3 and eco-1). Three attempts in a
+row, each with the nets of the last attempt's pin taken off as well,
+stopped at a new pin each time (run signoff-6). The second detailed route
+therefore costs about as much time as the route stage.
 
 With ``ECO_ROUNDS`` at 0 the stage writes the routed database as it is.
 

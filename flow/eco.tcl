@@ -112,13 +112,17 @@ if {$::env(ECO_ROUNDS) > 0} {
     }
     puts "eco: [array size before] cells removed"
 
-    # Take the wires off the changed nets and route them globally
-    # The other nets keep their wires and guides, so that the detailed router works only where
-    # the repair changed the design.
+    # Route the changed nets globally beside the others
+    puts "eco: [dict size $changed] nets changed"
+    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+
+    # Take the wires off every signal net
+    # A detailed route on top of the old wires stopped at pins of untouched cells without an
+    # access point (DRT-1231), at a new pin in each of three attempts that took the last one's
+    # nets off as well (signoff-6). The router therefore routes every net again from its guide.
     set cleared 0
-    foreach net_name [dict keys $changed] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set wire [$net getWire]
@@ -127,8 +131,7 @@ if {$::env(ECO_ROUNDS) > 0} {
             incr cleared
         }
     }
-    puts "eco: [dict size $changed] nets changed, wires taken off $cleared"
-    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+    puts "eco: wires taken off $cleared nets"
     write_db $out/eco.odb
     exit
 }

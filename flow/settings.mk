@@ -103,9 +103,9 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 
 # Timing ECO
 # The margins cover the nets that the repairs create, which have no parasitics until sign-off
-# extracts their routes. The ECO takes the wires off the changed nets only and routes them again
-# beside the others. Its detailed router needs about 44 GB, as the route stage's does, so
-# nothing else can run beside it (eco-2).
+# extracts their routes. The ECO routes the changed nets globally and then every net in detail
+# again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else can
+# run beside it (eco-2).
 export ECO_ROUNDS        = 1
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_SETUP_MARGIN_PS = 5
