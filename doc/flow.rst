@@ -211,7 +211,10 @@ the routed trunk. With a trunk of double width the latest sink reached
 taps (runs signoff-5 and signoff-3). The 128 taps' own nets keep the
 default rule. Wide, they ran into the crowded corners to reach their
 drivers, took tracks there and gave 177 ``Rect Only`` markers on M4 where
-the wide wire met the pins' vias (run route-6).
+the wide wire met the pins' vias (run route-6). On default wires, though,
+the taps' arrivals spread, and the extracted insertion delay rose to
+429.6 ps with 150.1 ps of skew over the sinks, and the port skew to
+81.7 ps (run signoff-6).
 
 The tree builder then builds only the tree of ``hclk``. It no longer
 repairs the long clock wires, since that put repeaters on the trunk. Each SRAM hangs on a clock buffer of its own, driven from
