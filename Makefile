@@ -126,7 +126,7 @@ pdn: $(F)/pdn.odb
 
 # Global placement
 $(F)/inputs/global_place.sha: $(F)/inputs/pdn.sha FORCE
-	$(call record,$(F)/inputs/pdn.sha flow/global_place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call record,$(F)/inputs/pdn.sha flow/global_place.tcl flow/kit.tcl $(SDC_FILE),$(PLACE_DENSITY) $(SPARSE_BOX_UM) $(SPARSE_BOX_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(F)/global_placed.odb: $(F)/inputs/global_place.sha $(F)/pdn.odb
 	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl)
@@ -155,7 +155,7 @@ stitch: $(F)/stitched.odb
 
 # Clock tree
 $(F)/inputs/cts.sha: $(F)/inputs/stitch.sha FORCE
-	$(call record,$(F)/inputs/stitch.sha flow/cts.tcl flow/clock_tree.tcl flow/kit.tcl $(SDC_FILE),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_ARGS) $(CLOCK_TREE_FANOUTS) $(CLOCK_NODE_BUFFER) $(CLOCK_TRUNK_REPEAT_UM) $(CLOCK_TRUNK_LEVELS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_GATE_CELL) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN_UM) $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN_PS) $(SETUP_REPAIR_ARGS) $(HOLD_MARGIN_PS) $(FLOW_DONT_USE))
+	$(call record,$(F)/inputs/stitch.sha flow/cts.tcl flow/clock_tree.tcl flow/kit.tcl $(SDC_FILE),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_ARGS) $(CLOCK_TREE_FANOUTS) $(CLOCK_NODE_BUFFER) $(CLOCK_TRUNK_REPEAT_UM) $(CLOCK_TRUNK_LEVELS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_TAP_WIDTH) $(CLOCK_TAP_SPACING) $(CLOCK_GATE_CELL) $(CLOCK_LEAF_BUFFER) $(CLOCK_LEAF_SIZE) $(CLOCK_LEAF_SPAN_UM) $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN_PS) $(SETUP_REPAIR_ARGS) $(HOLD_MARGIN_PS) $(FLOW_DONT_USE))
 
 $(F)/cts.odb: $(F)/inputs/cts.sha $(F)/stitched.odb
 	$(call timed,cts,$(OPENROAD) flow/cts.tcl)
@@ -164,7 +164,7 @@ cts: $(F)/cts.odb
 
 # Global route, repair and fill
 $(F)/inputs/grt.sha: $(F)/inputs/cts.sha FORCE
-	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(GRT_HOLD_MARGIN_PS) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
+	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(GRT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
 
 $(F)/grt.odb: $(F)/inputs/grt.sha $(F)/cts.odb
 	$(call timed,grt,$(OPENROAD) flow/grt.tcl)
@@ -184,7 +184,7 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 # With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb

@@ -39,6 +39,7 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the core clock"
 # clock's trunk, which is routed wide instead.
 source flow/clock_tree.tcl
 set trunk_names [lmap net $::trunk_nets {$net getName}]
+set tap_names [lmap tap $::taps {[lindex $tap 0] getName}]
 clock_tree_synthesis -clk_nets hclk {*}$::env(CTS_ARGS) \
     -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
@@ -212,5 +213,10 @@ foreach name $trunk_names {
     assign_ndr -ndr clock_trunk -net $name
 }
 puts "cts: [llength $trunk_names] trunk nets under clock_trunk, widths $::env(CLOCK_TRUNK_WIDTH) um"
+create_ndr -name clock_tap -width $::env(CLOCK_TAP_WIDTH) -spacing $::env(CLOCK_TAP_SPACING)
+foreach name $tap_names {
+    assign_ndr -ndr clock_tap -net $name
+}
+puts "cts: [llength $tap_names] tap nets under clock_tap, widths $::env(CLOCK_TAP_WIDTH) um"
 
 write_db $out/cts.odb

@@ -17,8 +17,12 @@ set block [ord::get_db_block]
 if {$::env(ECO_ROUNDS) > 0} {
     # Read the routed wires' parasitics
     # They come from a session of their own, since extraction drops the router's patches from the
-    # database that this stage writes. The nets that the repairs create have no parasitics until
-    # sign-off extracts them, which the margins cover.
+    # database that this stage writes. The nets that the repairs create have only placement
+    # estimates until sign-off extracts them, which the margins cover.
+    # Estimate every net from placement first, so that a net which the repairs create or change is
+    # timed on its estimate. Without it such a net had no wire at all, and a buffer that split a
+    # long test-enable net passed here at 508 ps of slew that sign-off then found (signoff-6).
+    estimate_parasitics -placement
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef
 
@@ -56,13 +60,15 @@ if {$::env(ECO_ROUNDS) > 0} {
         }
     }
 
-    # Repair slew and capacitance, hold, then setup, on the extracted wires
+    # Repair slew and capacitance, setup, then hold, on the extracted wires
+    # Hold comes last, since setup repair speeds up short paths too. Run the other way round, it
+    # took the load off a scan flop's output and left hold 36.8 ps short at FF (signoff-6).
     puts "eco: design repair"
-    repair_design
-    puts "eco: hold repair"
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
     puts "eco: setup repair"
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 50
+    puts "eco: hold repair"
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
 
     # Free the resized cells, which may now overlap a neighbour
     set resized 0

@@ -47,7 +47,7 @@ global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 step "design repair"
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 step "setup repair"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS)
 

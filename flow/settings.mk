@@ -37,6 +37,9 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 
 # Placement
 export PLACE_DENSITY     = 0.62
+# Box of lower density over the register-read corner, in um, and its highest density in percent
+export SPARSE_BOX_UM     = 30 0 60 40
+export SPARSE_BOX_DENSITY = 65
 # Legalization keeps a site free beside every cell, which global placement's padding of one site
 # already budgets for. The signal pins of abutting cells crowd the router's access on M2, and
 # the cells take only 37% of the free core (grt of signoff-5).
@@ -74,6 +77,11 @@ export CLOCK_TRUNK_REPEAT_UM = 0
 export CLOCK_TRUNK_LEVELS   = 3
 export CLOCK_TRUNK_WIDTH    = M4 0.12 M5 0.12 M6 0.16 M7 0.16
 export CLOCK_TRUNK_SPACING  = M4 0.072 M5 0.072 M6 0.072 M7 0.072
+# The taps' own nets take the same widths on M5 to M7 and the default rule on M4, where the wide
+# wire met the cells' pin stubs (route-6). Left narrow on every layer, they spread the registers'
+# clock from 121.9 to 150.1 ps and missed the port skew bound (signoff-6).
+export CLOCK_TAP_WIDTH      = M5 0.12 M6 0.16 M7 0.16
+export CLOCK_TAP_SPACING    = M5 0.072 M6 0.072 M7 0.072
 export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_SL
 # A leaf buffer of this size drives its group of free registers as fast as the gate's clone
 # drives its own (cts-6).
@@ -88,6 +96,10 @@ export SETUP_REPAIR_ARGS = -repair_tns 0 -max_passes 200
 export HOLD_MARGIN_PS    = 5
 # Global route read fast-corner hold 4 ps better than sign-off's extraction did (grt-6, signoff-2).
 export GRT_HOLD_MARGIN_PS = 10
+# Design repair at global route and in the ECO aims this share under the slew limit. Global-route
+# parasitics left the clock gate clones' enables at up to 373 ps against 320 ps once routed
+# (signoff-6).
+export SLEW_MARGIN_PCT   = 20
 
 # Routing
 export MIN_CLOCK_LAYER   = M4
@@ -102,13 +114,15 @@ export ROUTE_THREADS     = 14
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
 
 # Timing ECO
-# The margins cover the nets that the repairs create, which have no parasitics until sign-off
-# extracts their routes. The ECO routes the changed nets globally and then every net in detail
-# again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else can
-# run beside it (eco-2).
+# The margins cover the nets that the repairs create, which have only placement estimates until
+# sign-off extracts their routes. The ECO routes the changed nets globally and then every net in
+# detail again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else
+# can run beside it (eco-2).
 export ECO_ROUNDS        = 1
 export ECO_HOLD_MARGIN_PS = 5
-export ECO_SETUP_MARGIN_PS = 5
+# The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
+# (signoff-6), so setup repair aims 20 ps above zero.
+export ECO_SETUP_MARGIN_PS = 20
 
 # IR drop
 export SOFT_BANK_MW      = 3.0
