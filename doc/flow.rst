@@ -122,7 +122,13 @@ is left free with its shift-mode bound, because its 30,000 loads fit no
 943 ps budget. Clock wires are estimated on M5. The
 stage fails if ``check_setup`` finds an unconstrained endpoint, an unclocked
 register or a loop. It then runs global placement driven by timing and by
-routing congestion and writes ``global_placed.odb``. ``flow/place.tcl``
+routing congestion and writes ``global_placed.odb``. A blockage of partial
+density over the core tables' register-read corner, the box
+``SPARSE_BOX_UM`` (x 30 to 60 um, y 0 to 40 um) at most
+``SPARSE_BOX_DENSITY`` (65%) full, thins the multiplexer that held most of
+the routing markers of every full run. It took that box from 11.9 to 7.5
+signal pins a square micrometre (run place-7), and the stage removes it
+once the cells are placed. ``flow/place.tcl``
 reads that database with the same views and constraints and runs
 ``repair_design``, detailed placement, ``repair_timing`` and detailed
 placement again on 8 threads, and reports setup
@@ -214,7 +220,10 @@ drivers, took tracks there and gave 177 ``Rect Only`` markers on M4 where
 the wide wire met the pins' vias (run route-6). On default wires, though,
 the taps' arrivals spread, and the extracted insertion delay rose to
 429.6 ps with 150.1 ps of skew over the sinks, and the port skew to
-81.7 ps (run signoff-6).
+81.7 ps (run signoff-6). The taps' nets therefore take a rule of their
+own, ``clock_tap``, with the trunk's widths on M5 to M7
+(``CLOCK_TAP_WIDTH`` and ``CLOCK_TAP_SPACING``) and the default width on
+M4, where the markers were.
 
 The tree builder then builds only the tree of ``hclk``. It no longer
 repairs the long clock wires, since that put repeaters on the trunk. Each SRAM hangs on a clock buffer of its own, driven from
@@ -279,10 +288,19 @@ Timing ECO
 ``make eco`` first extracts ``routed.odb`` into ``routed.spef`` with
 ``flow/extract.tcl`` in a session of its own. ``flow/eco.tcl`` then reads
 the routed database with that SPEF at both corners. It removes the fill,
-locks every placed cell, and repairs slew and capacitance, hold with a
-margin of ``ECO_HOLD_MARGIN_PS`` (5 ps) and setup with a margin of
-``ECO_SETUP_MARGIN_PS`` (5 ps). The margins cover the nets that the
-repairs create, which have no parasitics until sign-off extracts them.
+locks every placed cell, and repairs slew and capacitance, setup with a
+margin of ``ECO_SETUP_MARGIN_PS`` (20 ps), and then hold with a margin of
+``ECO_HOLD_MARGIN_PS`` (5 ps). Every net is first estimated from
+placement and then given its extracted parasitics, so that a net which
+the repairs create or change is timed on its estimate. Without the
+estimate such a net had no wire at all: a buffer that split a long
+test-enable net passed the ECO and came out at 508 ps of slew, and the
+ECO read setup 25.6 ps better than sign-off did (run signoff-6). Hold
+comes last, since setup repair also speeds up short paths. In the
+opposite order it took the load off a scan flop's output and left hold
+36.8 ps short at FF. Design repair here and at global route aims
+``SLEW_MARGIN_PCT`` (20%) under the slew limit, since nets that global
+route's repair had left at 320 ps came out at up to 373 ps once routed.
 Legalization moves only the new cells and those that the repair resized.
 The stage then routes the nets of every new, resized, moved or removed
 cell globally beside the others, takes the wires off every signal net and
