@@ -190,6 +190,8 @@ $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb
 	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,extract,EXTRACT_DB=routed $(OPENROAD) flow/extract.tcl))
 	$(call timed,eco,$(OPENROAD) flow/eco.tcl)
+	$(if $(filter 0,$(ECO_ROUNDS)),,@if grep -A30 'Final congestion report' $(F)/logs/eco.log | grep -E '^Total' | awk '{ if ($$NF != 0) exit 1 }'; then \
+	   echo "eco: no overflow"; else echo "eco: FAIL, global route overflow"; rm -f $(F)/eco.odb; exit 1; fi)
 	$(if $(filter 0,$(ECO_ROUNDS)),,$(call timed,eco_route,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(OPENROAD)) flow/eco_route.tcl))
 
 eco: $(F)/final.odb

@@ -261,8 +261,10 @@ Routing
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
 layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules and setup
 on global-route parasitics, then repairs hold at SS, TT and FF with a
-margin of ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes the changed
-nets again. The global route makes the tree's long node nets slower than
+margin of ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes every net
+globally again. The first route reaches no overflow only after some rip-up
+iterations, and an incremental route of the hold buffers alone stopped
+with 106 edges one or two tracks over capacity (run signoff-7). The global route makes the tree's long node nets slower than
 their placement estimate, so hold repaired after the tree alone came back
 at -79 ps here. For the hold repair the stage writes the global-route
 parasitics of each corner as SPEF and reads them back, so that the
@@ -302,9 +304,9 @@ opposite order it took the load off a scan flop's output and left hold
 ``SLEW_MARGIN_PCT`` (20%) under the slew limit, since nets that global
 route's repair had left at 320 ps came out at up to 373 ps once routed.
 Legalization moves only the new cells and those that the repair resized.
-The stage then routes the nets of every new, resized, moved or removed
-cell globally beside the others, takes the wires off every signal net and
-writes ``eco.odb``. ``flow/eco_route.tcl`` routes that database in detail
+The stage then routes every net globally again, as global route does
+after its hold repair, and the make rule fails on any overflow. It takes
+the wires off every signal net and writes ``eco.odb``. ``flow/eco_route.tcl`` routes that database in detail
 from its guides, with the route stage's passes and threads, fills the rows
 and writes ``final.odb``, ``final.def`` and ``final.v``.
 

@@ -45,12 +45,6 @@ if {$::env(ECO_ROUNDS) > 0} {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
 
-    # Track the changes for an incremental global route
-    foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
-        set_global_routing_layer_adjustment $layer $share
-    }
-    global_route -start_incremental
-
     # Lock every placed cell, so that only new and resized cells move
     set locked {}
     foreach inst [$block getInsts] {
@@ -118,9 +112,15 @@ if {$::env(ECO_ROUNDS) > 0} {
     }
     puts "eco: [array size before] cells removed"
 
-    # Route the changed nets globally beside the others
+    # Route every net globally again
+    # An incremental route of the changed nets alone stopped on overflow at global route
+    # (GRT-0116, signoff-7), where a full route with rip-up iterations converged. The make rule
+    # fails on any overflow left in the final congestion report.
     puts "eco: [dict size $changed] nets changed"
-    global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+    foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose
 
     # Take the wires off every signal net
     # A detailed route on top of the old wires stopped at pins of untouched cells without an
