@@ -15,13 +15,18 @@ set block [ord::get_db_block]
 # With ECO_ROUNDS at 0 the routed database is written out as it is. Otherwise the repaired design
 # goes to flow/eco_route.tcl, which routes it and writes the final database.
 if {$::env(ECO_ROUNDS) > 0} {
-    # Read the routed wires' parasitics
-    # They come from a session of their own, since extraction drops the router's patches from the
-    # database that this stage writes. The nets that the repairs create have only placement
-    # estimates until sign-off extracts them, which the margins cover.
-    # Estimate every net from placement first, so that a net which the repairs create or change is
-    # timed on its estimate. Without it such a net had no wire at all, and a buffer that split a
-    # long test-enable net passed here at 508 ps of slew that sign-off then found (signoff-6).
+    # Take the fill out
+    # Removed after the estimate below, it left the estimator inconsistent, and design repair
+    # stopped (EST-0104).
+    remove_fillers
+
+    # Read the routed wires' parasitics over placement estimates
+    # The parasitics come from a session of their own, since extraction drops the router's patches
+    # from the database that this stage writes. Every net is estimated from placement first, so
+    # that a net which the repairs create or change is timed on its estimate until sign-off
+    # extracts it, and the margins cover the rest. Without the estimate such a net had no wire at
+    # all, and a buffer that split a long test-enable net passed here at 508 ps of slew that
+    # sign-off then found (signoff-6).
     estimate_parasitics -placement
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef
@@ -33,7 +38,6 @@ if {$::env(ECO_ROUNDS) > 0} {
     report_tns
 
     # Note each cell's master, location and nets
-    remove_fillers
     foreach inst [$block getInsts] {
         set nets {}
         foreach iterm [$inst getITerms] {
