@@ -158,8 +158,8 @@ What each change did
 The density cap did what it was for. The route stage ended with 92
 violations instead of 490 and the ECO's route with 131 instead of 471.
 Sign-off's routing markers fell from 471 to 122, of which 46 lie in the
-south-west corner, and the LVS shorts from 26 to 9. It moved cells east, though, and the
-incremental route of the hold buffers overflowed there, which the full
+south-west corner, and the LVS shorts from 26 to 9. It moved cells
+east, though, and the incremental route of the hold buffers overflowed there, which the full
 second route cured at a cost in setup at global route (-24.3 to
 -63.7 ps). The register-read crossing into ``tables.core_rdata`` now has
 little slack left in the tree stage (+2.6 ps).
@@ -169,16 +169,16 @@ enables of the turbo band gates no longer miss their slew, and the slew
 misses at SS fell from 167 to 3. Two of the three are the inputs of
 repeaters that the ECO itself inserted and timed on placement estimates
 (``wire27286`` and ``wire27213``, which the routed database before the
-ECO does not hold). The hold miss at the scan
-input of ``passthru.out_data[213]_reg`` is gone.
+ECO does not hold). The hold miss at the scan input of
+``passthru.out_data[213]_reg`` is gone.
 
-The taps' rule did not bring the port skew back, since a fault of the
-trunk came with it. ``clock_node_86_net``, a net of the third tree level
+The taps' rule did not bring the port skew back, and one net of the
+trunk came out slow in this run. ``clock_node_86_net``, a net of the third tree level
 that also feeds three SRAM clock buffers, has 13.7 um of M2 and 4.7 um of
 M3 among its 291 um of wire. Two of its taps on the paths read,
 ``clock_node_89`` and ``clock_node_94``, switch 135 ps and 127 ps after
-it at FF, where the other taps on those paths take 21 to 49 ps. The five worst hold paths at FF are all captured below
-one of them. The ten latest sinks at SS, up to 469.4 ps, and the port
+it at FF, where the other taps on those paths take 21 to 49 ps. The
+five worst hold paths at FF are all captured below one of them. The ten latest sinks at SS, up to 469.4 ps, and the port
 register furthest from the mean, ``arbiter.g_slot[2].store_block[77]_reg``,
 hang below ``clock_node_89``. Why the router took that net down to M2 was
 not traced.
@@ -189,8 +189,9 @@ Next
 Give the trunk's nets a lowest layer of M4 up to their pins' stacks, or
 keep the SRAM clock buffers off the trunk's third level, and find the M2
 run of ``clock_node_86_net`` in the layout. Register the turbo gates'
-enables, or give the clock gate clones their enables from a register, as
-the worst setup paths now end there. In the ECO, read the constraints
+enables, or give the clock gate clones their enables from a register,
+since the five worst setup paths of the core clock end at clone
+enables. In the ECO, read the constraints
 again after the extracted parasitics, so that the port budgets count
 from the extracted mean clock arrival, which was not tested.
 
