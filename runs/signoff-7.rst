@@ -180,8 +180,10 @@ M3 among its 291 um of wire. Two of its taps on the paths read,
 it at FF, where the other taps on those paths take 21 to 49 ps. The
 five worst hold paths at FF are all captured below one of them. The ten latest sinks at SS, up to 469.4 ps, and the port
 register furthest from the mean, ``arbiter.g_slot[2].store_block[77]_reg``,
-hang below ``clock_node_89``. Why the router took that net down to M2 was
-not traced.
+hang below ``clock_node_89``. In the final DEF the net's M2 wire is a
+row of jogs of about 0.4 um between short M3 stubs, near y 201, 216 and
+225 um among other places, with 18 cuts on V2 and 6 on V1. Why the router
+took the net down to M2 was not traced.
 
 Next
 ----
