@@ -203,9 +203,15 @@ pins off the clock net. ``flow/clock_tree.tcl`` then builds the tree of
 
 The nets from the port buffer down to the last nodes above the taps
 (``CLOCK_TRUNK_LEVELS`` 3) form the trunk, 22 nets in all. They are
-routed wide on M4 to M7 under the non-default rule ``clock_trunk``, with
+routed wide on M5 to M7 under the non-default rule ``clock_trunk``, with
 the widths of ``CLOCK_TRUNK_WIDTH`` and the spacings of
-``CLOCK_TRUNK_SPACING``. The kit allows on each layer only the widths of
+``CLOCK_TRUNK_SPACING``. Global route keeps the clock's upper nets on M5
+and above (``MIN_CLOCK_LAYER``), so that their horizontal runs lie on M6
+between the straps. On M4 a wide wire cannot pass the via stacks that tie
+the rails to each pair of M5 straps. In run signoff-7 a trunk net ran 69
+um on M4 and dropped to M2 under every strap pair, 2.7 um apart, and
+reached its far tap 96.8 ps after its driver at 290 ps of slew, where the
+other trunk nets took 9 to 34 ps. The kit allows on each layer only the widths of
 its width table, 0.024, 0.12 and 0.216 um and up on M4 and M5 and 0.032,
 0.16 and 0.288 um and up on M6 and M7, so the trunk takes the second
 width of each table, 0.12 and 0.16 um. A rule of double width broke the

@@ -30,6 +30,10 @@ if {$::env(ECO_ROUNDS) > 0} {
     estimate_parasitics -placement
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef
+    # Read the constraints again on the extracted clock
+    # The port budgets count from the mean clock arrival, which sign-off takes from the extracted
+    # tree. Read before the SPEF, the budgets counted from a tree without wire.
+    read_sdc $::env(SDC_FILE)
 
     # Report the routed timing
     puts "eco: routed timing"

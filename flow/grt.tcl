@@ -27,7 +27,7 @@ proc step {name} {
     puts "grt: $name at [clock format [clock seconds] -format %H:%M:%S]"
 }
 
-# Route signals on M2 to M7 and the clock from M4
+# Route signals on M2 to M7 and the clock's upper nets from M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

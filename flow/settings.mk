@@ -69,14 +69,15 @@ export CTS_ARGS          = -sink_clustering_enable -dont_use_dummy_load
 export CLOCK_TREE_FANOUTS   = 4 4 8
 export CLOCK_NODE_BUFFER    = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_REPEAT_UM = 0
-# The nets from the port buffer down to this tree level are routed wide on M4 to M7. The kit
+# The nets from the port buffer down to this tree level are routed wide on M5 to M7. The kit
 # allows on each layer only the widths of its width table, so the trunk takes the next one above
 # the minimum, five times as wide. Double width broke the table and gave 1,431 router markers
-# (signoff-5). The taps' own nets stay at the default rule: wide, they took tracks from the
-# crowded corners and gave 177 Rect Only markers at their pins (route-6).
+# (signoff-5). A wide M4 wire cannot pass the via stacks that tie the rails to each M5 strap pair,
+# so a horizontal trunk run on M4 dropped to M2 under every pair, 2.7 um apart, and one trunk net
+# reached its far tap 96.8 ps late at 290 ps of slew (signoff-7). M4 keeps the default rule.
 export CLOCK_TRUNK_LEVELS   = 3
-export CLOCK_TRUNK_WIDTH    = M4 0.12 M5 0.12 M6 0.16 M7 0.16
-export CLOCK_TRUNK_SPACING  = M4 0.072 M5 0.072 M6 0.072 M7 0.072
+export CLOCK_TRUNK_WIDTH    = M5 0.12 M6 0.16 M7 0.16
+export CLOCK_TRUNK_SPACING  = M5 0.072 M6 0.072 M7 0.072
 # The taps' own nets take the same widths on M5 to M7 and the default rule on M4, where the wide
 # wire met the cells' pin stubs (route-6). Left narrow on every layer, they spread the registers'
 # clock from 121.9 to 150.1 ps and missed the port skew bound (signoff-6).
@@ -102,7 +103,9 @@ export GRT_HOLD_MARGIN_PS = 10
 export SLEW_MARGIN_PCT   = 20
 
 # Routing
-export MIN_CLOCK_LAYER   = M4
+# The clock's upper nets run horizontally on M6, between the straps, rather than on M4 across the
+# M5 straps' via stacks (signoff-7). The leaf nets route from M2 up like signal nets.
+export MIN_CLOCK_LAYER   = M5
 # Higher adjustments on M2 to M4 move vertical wires from M3, where the cells' pins are reached,
 # to M5 and M7 (route-2).
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.1
