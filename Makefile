@@ -164,7 +164,7 @@ cts: $(F)/cts.odb
 
 # Global route, repair and fill
 $(F)/inputs/grt.sha: $(F)/inputs/cts.sha FORCE
-	$(call record,$(F)/inputs/cts.sha flow/grt.tcl,$(SETUP_REPAIR_ARGS) $(GRT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_CLOCK_LAYER) $(ROUTE_ADJUSTMENTS))
+	$(call record,$(F)/inputs/cts.sha flow/grt.tcl flow/trunk_guides.tcl,$(SETUP_REPAIR_ARGS) $(GRT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_CLOCK_LAYER) $(TRUNK_MIN_LAYER) $(ROUTE_ADJUSTMENTS))
 
 $(F)/grt.odb: $(F)/inputs/grt.sha $(F)/cts.odb
 	$(call timed,grt,$(OPENROAD) flow/grt.tcl)
@@ -184,7 +184,7 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 # With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb

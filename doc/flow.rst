@@ -205,13 +205,18 @@ The nets from the port buffer down to the last nodes above the taps
 (``CLOCK_TRUNK_LEVELS`` 3) form the trunk, 22 nets in all. They are
 routed wide on M5 to M7 under the non-default rule ``clock_trunk``, with
 the widths of ``CLOCK_TRUNK_WIDTH`` and the spacings of
-``CLOCK_TRUNK_SPACING``. Global route keeps the clock's upper nets on M5
-and above (``MIN_CLOCK_LAYER``), so that their horizontal runs lie on M6
-between the straps. On M4 a wide wire cannot pass the via stacks that tie
-the rails to each pair of M5 straps. In run signoff-7 a trunk net ran 69
-um on M4 and dropped to M2 under every strap pair, 2.7 um apart, and
+``CLOCK_TRUNK_SPACING``. On M4 a wide wire cannot pass the via stacks that
+tie the rails to each pair of M5 straps. In run signoff-7 a trunk net ran
+69 um on M4 and dropped to M2 under every strap pair, 2.7 um apart, and
 reached its far tap 96.8 ps after its driver at 290 ps of slew, where the
-other trunk nets took 9 to 34 ps. The kit allows on each layer only the widths of
+other trunk nets took 9 to 34 ps. The trunk therefore keeps the default
+rule on M4, and its detailed route follows guides from a global route of
+the trunk alone on M5 to M7 (``TRUNK_MIN_LAYER``), so that its horizontal
+runs lie on M6 between the straps. Global route can keep only all of the
+clock's upper nets off M4, taps included, and then the signals detoured
+and setup on the first global route fell from -98.0 to -261.5 ps (run
+grt-10). The global route stage and the ECO both take the trunk's guides
+this way (``flow/trunk_guides.tcl``). The kit allows on each layer only the widths of
 its width table, 0.024, 0.12 and 0.216 um and up on M4 and M5 and 0.032,
 0.16 and 0.288 um and up on M6 and M7, so the trunk takes the second
 width of each table, 0.12 and 0.16 um. A rule of double width broke the

@@ -1,6 +1,7 @@
 # Timing ECO of the routed rdm
 set out $::env(FLOW_DIR)
 source flow/kit.tcl
+source flow/trunk_guides.tcl
 read_db $out/routed.odb
 read_kit_corners
 set ::clock_tree_built 1
@@ -124,11 +125,12 @@ if {$::env(ECO_ROUNDS) > 0} {
     # An incremental route of the changed nets alone stopped on overflow at global route
     # (GRT-0116, signoff-7), where a full route with rip-up iterations converged. The make rule
     # fails on any overflow left in the final congestion report.
+    # The trunk's guides come from a route of its own.
     puts "eco: [dict size $changed] nets changed"
     foreach {layer share} $::env(ROUTE_ADJUSTMENTS) {
         set_global_routing_layer_adjustment $layer $share
     }
-    global_route -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose
+    route_with_high_trunk $out/eco_congestion.rpt
 
     # Take the wires off every signal net
     # A detailed route on top of the old wires stopped at pins of untouched cells without an

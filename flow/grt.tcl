@@ -1,6 +1,7 @@
 # Global route of rdm
 set out $::env(FLOW_DIR)
 source flow/padding.tcl
+source flow/trunk_guides.tcl
 read_db $out/cts.odb
 
 # Read the slow, typical and fast views as three corners
@@ -27,7 +28,7 @@ proc step {name} {
     puts "grt: $name at [clock format [clock seconds] -format %H:%M:%S]"
 }
 
-# Route signals on M2 to M7 and the clock's upper nets from M5
+# Route signals on M2 to M7 and the clock from M4
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -70,11 +71,11 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 
 # Legalize and route every net again
 # The first route reaches no overflow only after rip-up iterations. An incremental route of the
 # hold buffers alone left 106 edges over by one or two tracks east of the register-read corner
-# and stopped (GRT-0116, signoff-7).
+# and stopped (GRT-0116, signoff-7). The trunk's guides come from a route of its own.
 step "second route"
 pad_cells
 detailed_placement
-global_route -congestion_report_file $out/grt_congestion_repaired.rpt -allow_congestion -verbose
+route_with_high_trunk $out/grt_congestion_repaired.rpt
 
 # Report timing at both corners
 step "report"

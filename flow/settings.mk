@@ -103,9 +103,12 @@ export GRT_HOLD_MARGIN_PS = 10
 export SLEW_MARGIN_PCT   = 20
 
 # Routing
-# The clock's upper nets run horizontally on M6, between the straps, rather than on M4 across the
-# M5 straps' via stacks (signoff-7). The leaf nets route from M2 up like signal nets.
-export MIN_CLOCK_LAYER   = M5
+export MIN_CLOCK_LAYER   = M4
+# The trunk's detailed route follows guides from a global route of the trunk alone from this
+# layer, so that its horizontal runs lie on M6 between the straps rather than on M4 across the M5
+# straps' via stacks (flow/trunk_guides.tcl). The taps keep MIN_CLOCK_LAYER, since kept off M4 as
+# well they made the signals detour (grt-10).
+export TRUNK_MIN_LAYER   = M5
 # Higher adjustments on M2 to M4 move vertical wires from M3, where the cells' pins are reached,
 # to M5 and M7 (route-2).
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.1
