@@ -55,10 +55,10 @@ the block at its edges and through the bumps on its M7 straps.
 Figure                                       Value                  Run
 ===========================================  =====================  =========
 Die size                                     217.296 x 345.6 um     views-2
-Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-5
+Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-7
 Signal pins in ``rdm.lef``                   1,311                  views-2
 Layers obstructed in ``rdm.lef``             M1 to M7               views-2
-Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-5
+Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-7
 ===========================================  =====================  =========
 
 Pins by neighbour
@@ -134,11 +134,11 @@ the chip's budget must leave room for the block's figure below.
 ==================================================  =========================  =========
 Figure                                              Value                      Run
 ==================================================  =========================  =========
-M6 and M7 strap share                               23.8% and 23.9%            signoff-5
+M6 and M7 strap share                               23.8% and 23.9%            signoff-7
 M7 straps in ``rdm.lef``                            41 VDD, 42 VSS             views-2
-Power on the workload, TT, 0.7 V (estimate)         110.1 mW                   signoff-5
-Static drop with the 36 um lattice (estimate)       VDD 2.51% (17.5 mV),       signoff-5
-                                                    VSS 2.64% (18.5 mV)
+Power on the workload, TT, 0.7 V (estimate)         112.9 mW                   signoff-7
+Static drop with the 36 um lattice (estimate)       VDD 2.55% (17.9 mV),       signoff-7
+                                                    VSS 2.67% (18.7 mV)
 Static drop fed at the strap ends only, at          VDD 9.61% (67.25 mV),      ir-2
 placement                                           VSS 9.26% (64.80 mV)
 ==================================================  =========================  =========
@@ -176,25 +176,25 @@ delay of at most 350 ps, which the block does not yet meet.
 ===================================  ===================  =============  =============  =========
 Figure                               SS                   TT             FF             Run
 ===================================  ===================  =============  =============  =========
-``clk`` insertion delay              395.2 ps             not measured   not measured   signoff-5
-``clk`` mean arrival                 334.2 ps             not measured   not measured   signoff-5
-``clk`` earliest sink                291.1 ps             not measured   not measured   signoff-5
-``clk`` mean arrival at the port     309.7 ps             258.9 ps       233.1 ps       signoff-5
+``clk`` insertion delay              469.4 ps             not measured   not measured   signoff-7
+``clk`` mean arrival                 346.9 ps             not measured   not measured   signoff-7
+``clk`` earliest sink                278.5 ps             not measured   not measured   signoff-7
+``clk`` mean arrival at the port     320.9 ps             269.9 ps       244.4 ps       signoff-7
 registers
-Port skew at the port registers,     38.1 ps              39.3 ps        40.7 ps        signoff-5
+Port skew at the port registers,     109.0 ps             102.5 ps       100.7 ps       signoff-7
 sign-off's bound 47.2 ps
-Clock slew, bound 60 ps              not recorded         112.8 ps on 8  not recorded   signoff-5
-                                                          clock pins
-``hclk`` insertion delay             85.3 ps              not measured   not measured   signoff-5
-``hclk`` mean arrival at the port    73.9 ps              55.2 ps        45.5 ps        signoff-5
+Clock slew, bound 60 ps              not measured         48.8 ps        not measured   signoff-7
+``hclk`` insertion delay             133.8 ps             not measured   not measured   signoff-7
+``hclk`` mean arrival at the port    118.8 ps             88.4 ps        72.9 ps        signoff-7
 registers
 ===================================  ===================  =============  =============  =========
 
 The insertion delays, mean and earliest arrivals are from
 ``scripts/check_clock_tree.py`` on the extracted routed design at SS with
 the 5% late derate, over 30,110 ``clk`` and 132 ``hclk`` sinks. The means
-at the port registers and the port skew are sign-off's, over the 3,225
-``clk`` and 114 ``hclk`` port registers in each corner. No run has measured
+at the port registers and the port skew are sign-off's, over the 3,227
+``clk`` and 115 ``hclk`` port registers in each corner. Sign-off measures
+the clock slew at TT only. No run has measured
 the insertion delay at TT or FF, so take those arrivals from the hand-off
 netlist and SPEF.
 
@@ -309,9 +309,9 @@ capture mode at speed is constrained.
 ===================================================  =========================  =========
 Figure                                               Value                      Run
 ===================================================  =========================  =========
-Scan shift simulation of the final netlist           46 chains pass             signoff-5
-Shift setup at SS                                    -21.0 ps on 7 endpoints    signoff-5
-Shift hold at FF                                     -19.9 ps on 128            signoff-5
+Scan shift simulation of the final netlist           46 chains pass             signoff-7
+Shift setup at SS                                    +9.4 ps                    signoff-7
+Shift hold at FF                                     -27.4 ps on 110            signoff-7
                                                      endpoints
 ===================================================  =========================  =========
 
@@ -347,18 +347,18 @@ every port in shift   all                      all         either     3,000 ps
 (run signoff-3).
 
 Sign-off times both modes at SS, TT and FF on parasitics extracted from the
-layout. Its verdict on the present design is FAIL, and each miss is listed
+layout. Its verdict on the present design is OPEN, and each miss is listed
 with its figure in ``signoff/pending``.
 
 ===================================  ===================================  =========
 Figure                               Value                                Run
 ===================================  ===================================  =========
-Setup, func, SS                      -21.3 ps on 59 endpoints             signoff-5
-Output setup, func, SS               +3.4 ps                              signoff-5
-Setup, func, TT and FF               +91.3 ps and +133.5 ps               signoff-5
-Hold, func, SS, TT and FF            +9.6, -4.2 and -19.9 ps              signoff-5
-Output hold, func, FF                +28.6 ps                             signoff-5
-Sign-off verdict                     FAIL                                 signoff-5
+Setup, func, SS                      -47.9 ps on 145 endpoints            signoff-7
+Output setup, func, SS               -15.5 ps on 19 of 723 outputs        signoff-7
+Setup, func, TT and FF               +67.8 ps and +115.7 ps               signoff-7
+Hold, func, SS, TT and FF            +15.9, -3.7 and -27.4 ps             signoff-7
+Output hold, func, FF                +11.0 ps                             signoff-7
+Sign-off verdict                     OPEN                                 signoff-7
 ===================================  ===================================  =========
 
 SRAM figures

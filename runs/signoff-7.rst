@@ -123,7 +123,8 @@ Check                    signoff-6                       signoff-7
 setup, func, SS          -51.4 ps, 180 endpoints, TNS    -47.9 ps, 145 endpoints, TNS
                          -2,710 ps                       -2,866 ps
 output setup, func, SS   met                             -15.5 ps on 19 of 723
-setup, func, TT / FF     +79.2 / +128.6 ps               +46.3 / +72.3 ps
+setup, func, TT / FF     +79.2 / +128.6 ps               +67.8 / +115.7 ps
+output setup, TT / FF    met                             +46.3 / +72.3 ps
 setup, shift, SS         +1.0 ps                         +9.4 ps
 hold, FF                 -36.8 ps, 5 endpoints           -27.4 ps, 110 endpoints
 hold, TT                 -15.4 ps, 1 endpoint            -3.7 ps, 3 endpoints
