@@ -11,7 +11,7 @@ proc trunk_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        if {$rule ne "NULL" && [$rule getName] in {clock_trunk clock_root}} {
             lappend nets $net
         }
     }
