@@ -213,14 +213,6 @@ foreach name $trunk_names {
     assign_ndr -ndr clock_trunk -net $name
 }
 puts "cts: [llength $trunk_names] trunk nets under clock_trunk, widths $::env(CLOCK_TRUNK_WIDTH) um"
-set root_names [lrange $trunk_names 0 [expr {$::env(CLOCK_ROOT_NETS) - 1}]]
-if {[llength $root_names]} {
-    create_ndr -name clock_root -width $::env(CLOCK_ROOT_WIDTH) -spacing $::env(CLOCK_ROOT_SPACING)
-    foreach name $root_names {
-        assign_ndr -ndr clock_root -net $name
-    }
-    puts "cts: $root_names under clock_root, widths $::env(CLOCK_ROOT_WIDTH) um"
-}
 create_ndr -name clock_tap -width $::env(CLOCK_TAP_WIDTH) -spacing $::env(CLOCK_TAP_SPACING)
 foreach name $tap_names {
     assign_ndr -ndr clock_tap -net $name

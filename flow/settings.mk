@@ -78,13 +78,6 @@ export CLOCK_TRUNK_REPEAT_UM = 0
 export CLOCK_TRUNK_LEVELS   = 3
 export CLOCK_TRUNK_WIDTH    = M5 0.12 M6 0.16 M7 0.16
 export CLOCK_TRUNK_SPACING  = M5 0.072 M6 0.072 M7 0.072
-# The port buffer's and the root's nets, the first CLOCK_ROOT_NETS of the trunk, run about 150 um
-# each and take the next width of each table. With the resistance of those two nets scaled to
-# these widths and their capacitance raised by 30%, the routed design of route-7 reached its latest
-# sink 21.7 ps sooner (370.7 to 349.0 ps).
-export CLOCK_ROOT_NETS      = 2
-export CLOCK_ROOT_WIDTH     = M5 0.216 M6 0.288 M7 0.288
-export CLOCK_ROOT_SPACING   = M5 0.072 M6 0.072 M7 0.072
 # The taps' own nets take the same widths on M5 to M7 and the default rule on M4, where the wide
 # wire met the cells' pin stubs (route-6). Left narrow on every layer, they spread the registers'
 # clock from 121.9 to 150.1 ps and missed the port skew bound (signoff-6).

@@ -11,7 +11,7 @@ proc trunk_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] in {clock_trunk clock_root}} {
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
             lappend nets $net
         }
     }
@@ -62,7 +62,7 @@ proc route_with_high_trunk {report} {
     }
     set signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_routing_layers -signal $signal -clock $::env(TRUNK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
-    global_route -allow_congestion
+    global_route -congestion_report_file [file rootname $report]_trunk.rpt -allow_congestion
     set saved [save_trunk_guides]
     foreach net $skipped {
         $net clearSpecial

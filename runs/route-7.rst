@@ -6,8 +6,8 @@ the detailed route and the ECO's repairs, in the working build, with the
 tree database of grt-10. The trunk's detailed route now follows guides
 from a global route of the trunk alone on M5 to M7 (``flow/trunk_guides.tcl``),
 and the ECO reads the constraints again after the SPEF. The ECO's second
-detailed route was still running when the session's time for runs ended,
-so the run has no sign-off figures.
+detailed route was stopped part way to free the memory for other work, so
+the run has no sign-off figures.
 
 The trunk after detailed routing
 --------------------------------
@@ -65,15 +65,34 @@ their capacitance raised by 30%. The clock tree script then gave::
     check_clock_tree: clk: 30110 sinks, arrival min 255.9 max 349.0 mean 312.4 ps, skew 93.2 ps, insertion delay 349.0 ps
 
 Scaling the four first-level nets as well gave 347.4 ps, so they were
-left as they are. The flow now routes the two top nets under a rule of
-their own, ``clock_root``, with the widths 0.216, 0.288 and 0.288 um on
-M5, M6 and M7 (``CLOCK_ROOT_NETS`` 2).
+left out. The two top nets were then given a rule of their own with the
+widths 0.216, 0.288 and 0.288 um on M5, M6 and M7, and the tree stage was
+run again. Global route stopped at once::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (181, 101) usage=65440 limit=3400
+
+The first global route was then tried on the new tree database with
+three narrower mixes on those two nets, side by side. Each stopped with
+the same message at the same edge, and the trunk's own widths routed:
+
+===============================  =========================================
+Widths on M5 / M6 / M7 (um)      First global route
+===============================  =========================================
+0.12 / 0.16 / 0.16 (trunk)       routed, latest register 373.7 ps
+0.216 / 0.288 / 0.16             GRT-0229
+0.12 / 0.288 / 0.288             GRT-0229
+0.216 / 0.16 / 0.16              GRT-0229
+===============================  =========================================
+
+Any width above the trunk's on any of the three layers stops the global
+router, so the flow keeps the trunk's widths on the top nets.
 
 Not checked
 -----------
 
-The scaled SPEF is an estimate. It scales the vias with the wires and
-does not route the wider nets, which may raise the Rect Only markers on
-M6. The ``clock_root`` rule has not been through global or detailed route.
-Port skew, clock slew and every sign-off figure of this run are
-unmeasured, since the run ended in the ECO's second route.
+The scaled SPEF is an estimate that scales the vias with the wires, and
+no wider top net was routed. Port skew, clock slew and every sign-off
+figure of this run are unmeasured, since the run was stopped in the ECO's
+second route. The global route of the trunk alone wrote its congestion
+report to a file named by a newline in the working folder, which the flow
+now names beside the stage's own report.
