@@ -219,8 +219,9 @@ grt-10). The global route stage and the ECO both take the trunk's guides
 this way (``flow/trunk_guides.tcl``). The first two trunk nets, from the
 port buffer to the root and from the root to the first level, carry 77 ps
 of wire delay, and run route-7 estimates 21.7 ps on the latest sink from
-the next width of each table on them. Global route stops with GRT-0229
-on any width above the trunk's, so they keep the trunk's widths. The kit allows on each layer only the widths of
+the next width of each table on them. Global route stopped with
+GRT-0229 on each wider mix of widths tried on them, so they keep the
+trunk's widths. The kit allows on each layer only the widths of
 its width table, 0.024, 0.12 and 0.216 um and up on M4 and M5 and 0.032,
 0.16 and 0.288 um and up on M6 and M7, so the trunk takes the second
 width of each table, 0.12 and 0.16 um. A rule of double width broke the

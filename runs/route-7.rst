@@ -40,7 +40,8 @@ ECO timer after repair             -23.8 / +5.0 ps       -15.05 / +5.01 ps
 ECO hold buffers                   2,374                 567
 =================================  ====================  ====================
 
-The later trunk also moved the hold misses. Before its repair the ECO's
+The earlier clock below ``clock_node_86`` also shrank the hold misses.
+Before its repair the ECO's
 timer read -22.6 ps of hold at FF, against -99.6 ps in signoff-7, and the
 repair needed a quarter of the buffers. Of the route stage's 104
 violations, 7 touch ``clock_node_1_net``, 4 of them Rect Only on M6 near
@@ -78,14 +79,16 @@ the same message at the same edge, and the trunk's own widths routed:
 ===============================  =========================================
 Widths on M5 / M6 / M7 (um)      First global route
 ===============================  =========================================
-0.12 / 0.16 / 0.16 (trunk)       routed, latest register 373.7 ps
+0.12 / 0.16 / 0.16 (trunk)       routed, latest register 373.7 ps on
+                                 the global-route estimate
 0.216 / 0.288 / 0.16             GRT-0229
 0.12 / 0.288 / 0.288             GRT-0229
 0.216 / 0.16 / 0.16              GRT-0229
 ===============================  =========================================
 
-Any width above the trunk's on any of the three layers stops the global
-router, so the flow keeps the trunk's widths on the top nets.
+Every mix with a layer wider than the trunk's stopped the global router,
+so the flow keeps the trunk's widths on the top nets. Wider M6 or M7 alone
+was not tried.
 
 Not checked
 -----------
