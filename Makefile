@@ -259,7 +259,7 @@ signoff: $(F)/views/done
 	 run straps $(OPENROAD_PYTHON) scripts/check_straps.py $(F)/final.odb; \
 	 run clock_tree $(OPENROAD_PYTHON) scripts/check_clock_tree.py $(F)/final.odb --spef $(F)/views/rdm.spef; \
 	 run gds_layers $$PYTHON_EXE scripts/check_gds_layers.py $(F)/final.gds; \
-	 run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/placed.odb; \
+	 run floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(F)/stitched.odb $(F)/floorplan.odb --stitched; \
 	 run scan_shift bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_chains_cts.txt; \
 	 run xcheck bash scripts/xcheck.sh $(F)/synth.v; \
 	 run signoff signoff run signoff/$(DESIGN).toml --record --out build/signoff/full; \

@@ -148,11 +148,13 @@ module rdm_input
 
   // Hunt at half rate, taking a sampled beat the next cycle if it is not first
   // This keeps dmp_ready a flip-flop output, with no path from dmp_valid or dmp_first.
+  // A first beat waits while the last accepted block awaits its setup, since
+  // the frame's block registers are that block's only context until the copy.
   logic hunting;
   logic first_seen;
 
   assign hunting = (frame == FRAME_HUNT) && init_done;
-  assign first_seen = hunting && dmp_valid && dmp_first && !discard_seen;
+  assign first_seen = hunting && dmp_valid && dmp_first && !discard_seen && !setup_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -270,7 +272,8 @@ module rdm_input
       fill_first <= 1'b0;
     end else if ((frame == FRAME_ACCEPT) && accept_ready) begin
       fill_beat <= '0;
-      beats_left <= 15'((block_descriptor.e + 17'd7) >> 3);
+      // Round E up to whole beats without a carry out of its 17 bits
+      beats_left <= {1'b0, block_descriptor.e[16:3]} + 15'(block_descriptor.e[2:0] != 3'd0);
       fill_first <= 1'b1;
     end else if (take) begin
       beats_left <= beats_left - 15'd1;

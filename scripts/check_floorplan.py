@@ -1,6 +1,10 @@
 # Floorplan and scan targets of rdm
 #
-# Run with: openroad -python scripts/check_floorplan.py build/flow/placed.odb [build/flow/floorplan.odb]
+# Run with: openroad -python scripts/check_floorplan.py build/flow/placed.odb [build/flow/floorplan.odb] [--stitched]
+#
+# Chains are stitched after placement. With --stitched the database must hold
+# them and their lengths are judged; without it a database with no chain passes
+# that part with a note.
 
 import os
 import re
@@ -51,8 +55,10 @@ def area_um2(inst, dbu):
 
 
 settings = read_settings()
-placed_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/placed.odb"
-floorplan_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(placed_path), "floorplan.odb")
+stitched = "--stitched" in sys.argv[1:]
+paths = [argument for argument in sys.argv[1:] if argument != "--stitched"]
+placed_path = paths[0] if paths else "build/flow/placed.odb"
+floorplan_path = paths[1] if len(paths) > 1 else os.path.join(os.path.dirname(placed_path), "floorplan.odb")
 print(f"check_floorplan: {placed_path} against flow/settings.mk and {settings.get('PIN_DIR', 'flow/pins')}")
 
 # Routing layers in the settings
@@ -187,10 +193,13 @@ for term in chains:
         lengths.append(length)
 if lengths:
     judge(max(lengths) <= limit, f"{len(lengths)} stitched chains, the longest {max(lengths)} flops, at most {limit} wanted")
+elif stitched:
+    judge(False, f"stitched chains expected, but none of {len(chains)} scan inputs leads to a scan flop")
 else:
-    print("check_floorplan: note, no chain is stitched yet, so chain lengths are not judged")
+    print("check_floorplan: note, this database comes before scan stitching, so chain lengths are not judged here;"
+          " make signoff judges them on the stitched database")
 
 if failures:
     print(f"check_floorplan: FAIL, {len(failures)} of the targets missed")
     sys.exit(1)
-print("check_floorplan: pass, every target met")
+print("check_floorplan: pass, every target met" + ("" if lengths else " but chain length, which was not judged"))

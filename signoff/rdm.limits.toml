@@ -3,9 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 100,000 standard cells at synthesis with SOFT_BANKS 12, corrected from the
-# first syntheses (the 50,000 first planned was an estimate). Sign-off allows 1.5 times this.
-cells = 100000
+# Size: about 50,000 standard cells as placed, the requirement. Sign-off allows 1.5 times this.
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
