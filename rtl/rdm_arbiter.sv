@@ -489,12 +489,16 @@ module rdm_arbiter
 
     assign leave_blocked = clear_valid[f] && !clear_win[f];
 
+    // Free the waiting slot once the pending clear is written, or when the
+    // next leave comes, since the clears of one formatter are written in
+    // order and the pending clear then belongs to a later block. That leave
+    // waits a cycle in its place, so each formatter frees one slot a cycle.
     always_ff @(posedge clk) begin
       if (reset) begin
         leave_wait[f] <= 1'b0;
-      end else if (leave_valid[f] && leave_blocked) begin
-        leave_wait[f] <= 1'b1;
-      end else if (clear_win[f]) begin
+      end else if (leave_valid[f]) begin
+        leave_wait[f] <= leave_wait[f] || leave_blocked;
+      end else if (!leave_blocked) begin
         leave_wait[f] <= 1'b0;
       end
     end
@@ -505,7 +509,7 @@ module rdm_arbiter
       end
     end
 
-    assign free_valid[f] = (leave_valid[f] && !leave_blocked) || (leave_wait[f] && clear_win[f]);
+    assign free_valid[f] = leave_wait[f] ? (leave_valid[f] || !leave_blocked) : (leave_valid[f] && !leave_blocked);
     assign free_slot[f] = leave_wait[f] ? leave_wait_slot[f] : leave_slot[f];
   end
 
