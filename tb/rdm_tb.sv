@@ -42,7 +42,8 @@ module rdm_tb;
   localparam int SAVE  = 2;
 
   // Limits
-  localparam int DEPTH         = 16384;
+  // Hold the 16,634 demapper entries of the backlog run
+  localparam int DEPTH         = 32768;
   localparam int CYCLE_LIMIT   = 120000;
   localparam int STALL_LIMIT   = 20000;
   localparam int REPORT_LIMIT  = 12;

@@ -563,6 +563,7 @@ def case_repetition(case):
     case.wait("ahb", done)
     case.finish()
     alternate_rows(case)
+    long_block(case)
 
 
 def alternate_rows(case):
@@ -885,6 +886,7 @@ def case_arming(case):
     case.finish()
     case.read(IRQ_STATUS, 0x3, 0x3)
     descriptor_reads(case)
+    back_to_back(case)
 
 
 def descriptor_reads(case):
@@ -1298,6 +1300,151 @@ def distinct_images(addresses, values):
             if len(images) != len(values):
                 return False
     return True
+
+
+def back_to_back(case):
+    """Blocks accepted while the block before them still waits for its walk"""
+    clear_causes(case)
+    one_beat_blocks(case)
+    slow_block_first(case)
+
+    # Sweep the other parity's first beat over the gap after an LDPC block
+    for gap in (0, 1, 2, 3, 5, 8, 13, 21, 40):
+        waiting_other_parity(case, gap)
+
+
+def clear_causes(case):
+    """Let the last done causes cross, then clear IRQ_STATUS"""
+    case.delay("ahb", 40)
+    case.write(IRQ_STATUS, 0xF)
+
+
+def small_ldpc(case, bank, row_base):
+    """Layout of seven words on one bank, BG2 with Zc 2, Qm 1 and Ncb 100"""
+    layout = ldpc(case, 2, 2, ncb=100, qm=1, banks=1)
+    assert (layout.words, layout.rows) == (7, 7)
+    return layout, [(bank, row_base)] * 8
+
+
+def parity_done(case, parity, done):
+    """Wait for the part's last block, then check and clear its done cause"""
+    case.wait("ahb", done)
+    case.finish((parity,))
+    case.read(IRQ_STATUS, 1 << parity, 0xF)
+    case.write(IRQ_STATUS, 0xF)
+
+
+def one_beat_blocks(case):
+    """Six one-beat blocks back to back, each on its own rows"""
+    layout, entries = small_ldpc(case, 0, 0)
+    case.set_layout(0, 0, layout, entries)
+    for index in range(6):
+        case.set_descriptor(0, index, case.descriptor(0, rv=index % 4, start_row=7 * index,
+                                                      e=8))
+    armed = case.event()
+    done = case.event()
+    case.arm(0, 6)
+    case.signal("ahb", armed)
+
+    # Offer each first beat in the cycle after the previous one is taken
+    blocks = [case.make_block(0, index) for index in range(6)]
+    for index, block in enumerate(blocks):
+        case.send(block, hold=armed if index == 0 else 0)
+    for index, block in enumerate(blocks):
+        after = (len(block.output) - 1, done) if index == 5 else None
+        case.expect(block, signal_after=after)
+    parity_done(case, 0, done)
+
+
+def slow_block_first(case):
+    """Turbo block of E 300 on one bank, then two short LDPC blocks on another"""
+    case.set_layout(0, 0, turbo(case, 40, banks=1), [(2, 0)])
+    layout, entries = small_ldpc(case, 3, 0)
+    case.set_layout(0, 1, layout, entries)
+    case.set_descriptor(0, 0, case.descriptor(0, rv=0, e=300))
+    case.set_descriptor(0, 1, case.descriptor(1, rv=1, start_row=0, e=26))
+    case.set_descriptor(0, 2, case.descriptor(1, rv=2, start_row=7, e=34))
+    armed = case.event()
+    turbo_left = case.event()
+    ldpc_left = case.event()
+    case.arm(0, 3)
+    case.signal("ahb", armed)
+
+    # Offer each block 40 cycles after the last beat of the one before
+    slow = case.make_block(0, 0)
+    shorts = [case.make_block(0, 1), case.make_block(0, 2)]
+    case.send(slow, hold=armed)
+    for block in shorts:
+        case.delay("dmp", 40)
+        case.send(block)
+    case.expect(slow, signal_after=(len(slow.output) - 1, turbo_left))
+    case.expect(shorts[0])
+    case.expect(shorts[1], signal_after=(len(shorts[1].output) - 1, ldpc_left))
+    case.wait("ahb", turbo_left)
+    parity_done(case, 0, ldpc_left)
+
+
+def waiting_other_parity(case, gap):
+    """An LDPC block after a turbo block with prior, then a first beat of the unarmed parity"""
+    case.set_layout(0, 0, turbo(case, 40, banks=1), [(4, 0)])
+    layout, entries = small_ldpc(case, 5, 0)
+    case.set_layout(0, 1, layout, entries)
+    case.set_descriptor(0, 0, case.descriptor(0, rv=0, prior=1, e=92))
+    case.set_descriptor(0, 1, case.descriptor(1, rv=0, e=12))
+
+    # Place the other parity's block on its own bank, armed after parity 0
+    layout, entries = small_ldpc(case, 6, 0)
+    case.set_layout(1, 0, layout, entries)
+    case.set_descriptor(1, 0, case.descriptor(0, rv=0, e=24))
+    armed = case.event()
+    ldpc_left = case.event()
+    turbo_left = case.event()
+    other_left = case.event()
+    case.arm(0, 2)
+    case.signal("ahb", armed)
+
+    # Queue the blocks and the other parity's block after the gap
+    with_prior = case.make_block(0, 0)
+    short = case.make_block(0, 1)
+    other = case.make_block(1, 0)
+    case.send(with_prior, hold=armed)
+    case.feed_prior(with_prior)
+    case.send(short)
+    if gap:
+        case.delay("dmp", gap)
+    case.send(other)
+    case.expect(with_prior, signal_after=(len(with_prior.output) - 1, turbo_left))
+    case.expect(short, signal_after=(len(short.output) - 1, ldpc_left))
+    case.expect(other, signal_after=(len(other.output) - 1, other_left))
+
+    # Arm the other parity once parity 0 is done
+    case.wait("ahb", turbo_left)
+    parity_done(case, 0, ldpc_left)
+    case.arm(1, 1)
+    parity_done(case, 1, other_left)
+
+
+def long_block(case):
+    """A block of 16,384 beats followed by a short block of another layout"""
+    clear_causes(case)
+    case.set_layout(0, 0, ldpc(case, 2, 3, ncb=150, qm=1, banks=1), [(7, 0)])
+    case.set_layout(0, 1, ldpc(case, 1, 2, ncb=132, qm=1, banks=1), [(7, 16)])
+    case.set_descriptor(0, 0, case.descriptor(0, rv=0, e=131065))
+    case.set_descriptor(0, 1, case.descriptor(1, rv=0, e=264))
+    armed = case.event()
+    done = case.event()
+    case.arm(0, 2)
+    case.signal("ahb", armed)
+
+    # Keep the sums of 874 passes inside the LLR range, so that a lost or extra beat shows
+    long = case.make_block(0, 0, llrs=case.random_llrs(131065, -1, 1))
+    short = case.make_block(0, 1)
+    assert -(-long.descriptor.e // 8) == 16384
+    case.send(long, hold=armed)
+    case.send(short)
+    case.expect(long)
+    case.expect(short, signal_after=(len(short.output) - 1, done))
+    parity_done(case, 0, done)
 
 
 RUNS = {
