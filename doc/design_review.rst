@@ -149,7 +149,7 @@ the results are kept with the runs.
    * - T2
      - low
      - A turbo block with a prior takes its first load beat about 130 cycles before its first output beat, against the stated rule that ``harq_ld_ready`` is high only while an output beat moves.
-     - The one-beat hold ahead of the output is stated (HARQ load and save in the interface description).
+     - The prior beats held ahead of the output beat on offer, five with the decoder stalled, are stated (HARQ load and save in the interface description).
      - test=harq, test=workload
    * - T3
      - low

@@ -161,9 +161,11 @@ Clock      Port        Period    Shift mode  Domain
 =========  ==========  ========  ==========  ============================
 
 The two clocks are asynchronous, and both ports are near the middle of the
-south edge. From the ``clk`` port, a port buffer, the root and two levels
-of nodes take the clock to 128 taps, and each tap drives clock gate clones
-and leaf buffers of up to 24 registers each (runs cts-8 and signoff-5).
+south edge. ``hclk`` may stop while the bus is idle, but it must run while
+``rst_n`` is low, as ``clk`` must. From the ``clk`` port, a port buffer,
+the root and two levels of nodes take the clock to 128 taps, and each tap
+drives clock gate clones and leaf buffers of up to 24 registers each (runs
+cts-8 and signoff-5).
 The nets from the port buffer to the taps are routed wide. Each SRAM is
 clocked one stage ahead of the registers that launch into it.
 
@@ -220,10 +222,10 @@ core reset               to ``hclk``  the synchronized core reset
 fabric reset             to ``clk``   ``ahb_hresetn`` registered on ``hclk``
 =======================  ===========  ===================================================
 
-A register access to the core takes 5 to 10 ``hclk`` cycles. The
-constraints bound every crossing path by 943 ps with
-``set_max_delay -ignore_clock_latency`` and check no hold on it, and they
-declare no clock groups.
+A register access to the core takes 5 to 10 wait states (a data phase of 6
+to 11 ``hclk`` cycles). The constraints bound every crossing path by 943 ps
+with ``set_max_delay -ignore_clock_latency`` and check no hold on it, and
+they declare no clock groups.
 
 Resets
 ------
@@ -242,10 +244,13 @@ Reset              Clock   Synchronized by                                   Min
 No flip-flop sees ``rst_n`` directly. It is sampled on ``clk``, so the core
 reset is asserted at the second ``clk`` edge after ``rst_n`` falls and
 released at the second edge after it rises. Note that ``clk`` must
-therefore run while ``rst_n`` is low. The fabric logic uses ``ahb_hresetn``
-as a synchronous reset, so ``hclk`` must run during it too. The 16 cycles
-cover the synchronizer, the longest pipeline and the crossing's round trip
-through the ``hclk`` synchronizers.
+therefore run while ``rst_n`` is low, and ``hclk`` must run then too. With
+``hclk`` stopped through a core reset, the fabric half of the crossing
+misses the reset and takes the reset's drop of the interrupt toggles for
+causes, so IRQ_STATUS can show a bit that no cause set. The fabric logic
+uses ``ahb_hresetn`` as a synchronous reset, so ``hclk`` must run during it
+too. The 16 cycles cover the synchronizer, the longest pipeline and the
+crossing's round trip through the ``hclk`` synchronizers.
 
 Core reset alone
   From the edge where the core reset is asserted until the edge where it is
@@ -259,7 +264,8 @@ Core reset alone
   is marked first. The fronthaul pass-through has no reset and keeps
   running. On the AHB side, from two ``hclk`` edges after the core reset is
   asserted until two edges after it is released, every access to a core
-  register gets ERROR, including one that was already waiting. ID,
+  register gets ERROR, including one that was already waiting. A write
+  that gets ERROR because of the core reset may have taken effect. ID,
   IRQ_STATUS and IRQ_ENABLE answer as usual. The reset raises no interrupt
   cause, and a cause that has not yet reached IRQ_STATUS is lost.
 

@@ -83,14 +83,20 @@ A block is ``ceil(E/8)`` beats, the first marked by ``dmp_first``. The block
 takes its tag from the first beat. The other beats' tags are ignored.
 ``dmp_ready`` is low while the core is in reset, during the bank clear after
 it, and while a first beat waits for its descriptor, an open parity or free
-rows. A first beat waits while its parity is not armed or is closed.
+rows. A first beat waits while its parity is not armed or is closed. Before
+acceptance, a first beat also waits until the block accepted before it has
+started its walk of the circular buffer, which the input stage begins only
+once it has sent every LLR of the block accepted before that one towards the
+soft banks. After acceptance the first beat, like the others, waits while
+the input stage's buffer is full. ARM.accepted counts the block from
+acceptance.
 
 After the core reset, and after a block's last beat, the input discards
-beats (``dmp_ready`` high) until one carries ``dmp_first``. A beat with
-``dmp_first`` high inside a block is taken as a beat of that block and sets
-``length_error``. ``dmp_last`` on another beat than the block's last, or
-missing on its last, sets ``length_error``. The block's length always comes
-from its descriptor's E.
+beats (``dmp_ready`` high) until one carries ``dmp_first``. A discarded
+beat sets no error. A beat with ``dmp_first`` high inside a block is taken
+as a beat of that block and sets ``length_error``. ``dmp_last`` on another
+beat than the block's last, or missing on its last, sets ``length_error``.
+The block's length always comes from its descriptor's E.
 
 Fronthaul pass-through
 ----------------------
@@ -114,7 +120,9 @@ The load stream carries the priors of the blocks that ask for one, whole
 blocks in acceptance order across both codes. The block takes the stream's
 beats one for one with its output beats. A buffer of two entries takes the
 beats at the port, and the formatter that holds the HARQ turn takes them
-from the buffer and holds one beat ahead of its output. With
+from the buffer into a prior hold of one beat. The formatter adds the held
+prior when a beat issues, and that beat then passes through a rotation or
+add stage and a skid register to the port. With
 ``harq_ld_valid`` held high and the decoder taking a beat every cycle,
 ``harq_ld_ready`` stays high and a beat transfers on every cycle.
 
@@ -133,12 +141,14 @@ any, while the core is in reset  low
 Ready therefore falls in the cycle after a beat fills the second entry while
 no beat leaves, and rises in the cycle after a beat leaves a full buffer.
 The buffer takes beats whether or not a block has its HARQ turn, so up to
-two beats wait there for the next block with a prior, and up to three beats
-of a block are inside ``rdm`` ahead of the output beat that uses them. A
-beat reaches the formatter at the earliest in the cycle after the edge at
-which the port takes it. A block whose first prior beat already waits in
-the buffer when it gets its turn takes that beat in the first cycle of the
-turn.
+two beats wait there for the next block with a prior. With the decoder
+stalled, a block holds five prior beats inside ``rdm`` ahead of the output
+beat on offer, two in the load buffer, one in the prior hold and two in the
+output stages, so the port takes six of its beats before its first output
+beat transfers. A beat reaches the formatter at the earliest in the cycle
+after the edge at which the port takes it. A block whose first prior beat
+already waits in the buffer when it gets its turn takes that beat in the
+first cycle of the turn.
 
 After the core reset the buffer is empty, and ``harq_ld_ready`` is high
 from the second ``clk`` edge after ``rst_n`` rises. The beats that the
@@ -157,9 +167,8 @@ AHB-Lite slave
 
 Transfers are 32-bit words (``ahb_hsize`` 2). An IDLE or BUSY transfer gets a
 zero-wait OKAY. A NONSEQ or SEQ transfer to a core register waits while the
-access crosses to ``clk`` and back, 5 to 10 ``hclk`` cycles (a single
-access about 6, back-to-back accesses up to 10). A
-transfer gets the two-cycle ERROR response when:
+access crosses to ``clk`` and back, 5 to 10 wait states (a data phase of 6
+to 11 ``hclk`` cycles). A transfer gets the two-cycle ERROR response when:
 
 - its size is not 32 bits, or its address is not mapped;
 - it writes a layout, partition or descriptor register, or the ARM register,
@@ -188,8 +197,12 @@ Address                                Name        Access  Contents
 0x1004 + 0x400p + 8d                   DESC_HI     RW      high half of descriptor ``d`` (commits)
 =====================================  ==========  ======  =================================================
 
-ID, IRQ_STATUS and IRQ_ENABLE are on ``hclk`` and answer without crossing.
-The others are core registers.
+ID, IRQ_STATUS and IRQ_ENABLE answer with no wait state. The others are
+core registers.
+
+In every register, bits that its description below does not list read as
+zero. DESC_LO and DESC_HI are the exception and return every bit written.
+IRQ_STATUS and IRQ_ENABLE hold bits 3:0.
 
 STATUS
 ~~~~~~
@@ -207,32 +220,44 @@ Bits  Field   Meaning
 IRQ_STATUS and IRQ_ENABLE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===  ============  ==============================================
+===  ============  ===============================================================
 Bit  Cause         Set when
-===  ============  ==============================================
+===  ============  ===============================================================
 0    parity0_done  the armed bit of parity 0 clears
 1    parity1_done  the armed bit of parity 1 clears
-2    length_error  ``dmp_first`` or ``dmp_last`` disagrees with E
-3    prior_error   a prior's tag or ``harq_ld_last`` disagrees
-===  ============  ==============================================
+2    length_error  a demapper beat's ``dmp_first`` or ``dmp_last`` disagrees with E
+3    prior_error   a prior's tag, ``harq_ld_first`` or ``harq_ld_last`` disagrees
+===  ============  ===============================================================
 
 A cause sets its bit whatever the enable. Writing 1 clears a bit, and a cause
 in the same cycle wins. ``ahb_irq`` is high while any enabled bit is set. The
 fabric reset clears both registers.
 
+The core raises ``parity0_done`` or ``parity1_done`` at the ``clk`` edge
+where the armed bit clears, ``length_error`` at the edge where the offending
+demapper beat transfers, and ``prior_error`` at the edge where the formatter
+takes the offending prior beat. A cause sets its bit within 8 ``hclk``
+cycles after the core raises it. That bound includes a cause that meets its
+bit's toggle still crossing to ``hclk`` and waits for the toggle's echo
+before it sends its own.
+
 ARM0 and ARM1
 ~~~~~~~~~~~~~
 
-=====  ========  ====================================================
+=====  ========  =====================================================================
 Bits   Field     Meaning
-=====  ========  ====================================================
+=====  ========  =====================================================================
 7:0    count     blocks in the slot, 1 to 128 (write arms the parity)
-15:8   accepted  blocks accepted so far (read only)
+15:8   accepted  blocks accepted so far, each before its first beat transfers (read only)
 23:16  left      blocks that have left so far (read only)
 31     armed     armed bit (read only)
-=====  ========  ====================================================
+=====  ========  =====================================================================
 
 A write arms the parity with ``count`` and zeroes ``accepted`` and ``left``.
+A block leaves once its last beat has been taken and its last word cleared.
+A combiner access to that bank can delay the clear, so ``left``, the armed
+bit and ``parity0_done`` or ``parity1_done`` can come many cycles after the
+last beat.
 
 LAYOUT
 ~~~~~~
@@ -252,8 +277,6 @@ Word  Bits   Field         Meaning
 3     14:0   filler_start  first filler position, ``K'-2Zc`` (LDPC)
 3     30:16  filler_count  filler bits, ``K-K'`` (LDPC) or F (turbo)
 ====  =====  ============  =========================================
-
-Bits not listed read as zero.
 
 An LDPC layout must place its filler bits wholly inside the circular buffer,
 so ``filler_start + filler_count`` must not exceed ``ncb``. Every NR layout

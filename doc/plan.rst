@@ -67,8 +67,9 @@ A code block moves through these steps.
    the block in decoder order. The HARQ prior, if the descriptor asks for
    one, is added lane by lane as the beat leaves. If the descriptor asks for
    a save, each beat also goes out on the save stream.
-6. When the block's last beat has been taken by the decoder and by the save
-   stream, the block *leaves*: its rows are free and its parity counts it.
+6. A block *leaves* once its last beat has been taken and its last word
+   cleared. A combiner access to that bank can delay the clear. The block's
+   rows are then free and its parity counts it.
 
 Numbering and rate matching
 ---------------------------
@@ -305,14 +306,16 @@ load stream.
 A block whose descriptor sets ``save`` sends each output beat, as it leaves,
 on the save stream too (turbo beats zero-extended to 128 bits). An output
 beat completes when both the decoder and the save stream have taken it, in
-any order.
+any order. The next beat is offered on neither port until both have taken
+the current one.
 
 Both HARQ streams carry whole blocks in the order in which the blocks were
 accepted, across both codes. A block may start to leave only when it is the
 oldest block still to use each HARQ stream that it uses. The HARQ source must
 therefore send priors in acceptance order. The first load beat of a block
-carries ``harq_ld_first`` and the block's tag. A tag that differs, or a
-``harq_ld_last`` on another beat than the block's last, sets the
+carries ``harq_ld_first`` and the block's tag. A tag that differs, a
+``harq_ld_first`` missing from the block's first beat or set on another,
+or a ``harq_ld_last`` on another beat than the block's last, sets the
 ``prior_error`` interrupt. The beats are still used, so the streams never
 stall on a wrong tag.
 
@@ -355,7 +358,10 @@ Writes to an armed parity
 Descriptor commit
   A descriptor is 64 bits. Its low half is staged. The write of its high
   half commits both halves to the descriptor table in one SRAM write. A
-  read of either half returns the committed table entry.
+  read of either half returns the committed table entry. One staged low
+  half serves every descriptor of both parities, so write a descriptor's
+  DESC_LO and then its DESC_HI. A DESC_LO write that gets ERROR leaves the
+  staged half as it was.
 
 Layouts, partitions and descriptors
 -----------------------------------
@@ -376,9 +382,9 @@ Descriptor (per parity, 128 of them)
   ``layout``, ``rv``, ``prior``, ``save``, ``start_row`` and ``e``.
 
 Software computes ``words``, ``filler_start`` and ``filler_count`` from the
-code geometry. The block takes them as given. Fields that a code does not use
-are written as zero (``k`` for LDPC, ``zc``, ``ncb`` and ``filler_start`` for
-turbo).
+code geometry. The block takes them as given. It ignores the fields that a
+code does not use (``k`` for LDPC, and ``bg``, ``qm``, ``zc``, ``ncb`` and
+``filler_start`` for turbo), so they may hold any value.
 
 Throughput
 ----------
@@ -393,12 +399,15 @@ codes on different banks the LDPC input never meets a turbo drain.
 
 Back-to-back full LDPC blocks use the same seven banks, so block ``n+1`` is
 accepted only after block ``n`` has left: about 3,168 input cycles, the
-pipeline flush, and 1,632 output beats. The sustained rate with the decoder
-always ready is therefore about one full LDPC block every 4,850 cycles.
-Blocks on disjoint rows overlap their input and output.
+pipeline flush, and 1,632 output beats. With the decoder always ready,
+back-to-back full LDPC blocks leave one every 4,889 cycles at twelve banks
+and one every 4,932 at eleven. Blocks on disjoint rows overlap their input
+and output.
 
-The LDPC formatter reads one word a beat. The turbo formatter needs 96 reads
-for each band of 128 beats.
+The LDPC formatter reads one word a beat. With ``ldpc_ready`` held high, a
+full LDPC block (BG1, Zc 384) leaves in 1,632 cycles from its first valid
+beat at twelve banks, and in at most 1,680 with the 48-row tail at eleven.
+The turbo formatter needs 96 reads for each band of 128 beats.
 
 Resets
 ------
@@ -415,10 +424,12 @@ Core reset ``rst_n``
   it arms a parity. After the core reset the input stage and the load stream
   discard beats until one is marked first, so a block cut by the reset is
   never taken as a new block. While the core is in reset, the AHB slave
-  answers every core access, including one already waiting, with ERROR.
+  answers every core access, including one already waiting, with ERROR. A
+  write that gets ERROR because of the core reset may have taken effect.
   The minimum length of ``rst_n`` is 16 ``clk`` cycles, which covers the
   synchronizer, the longest pipeline and the crossing's round trip through
-  the ``hclk`` synchronizers.
+  the ``hclk`` synchronizers. ``hclk`` may stop while the bus is idle, but
+  it must run while ``rst_n`` is low, as ``clk`` must.
 
 Fabric reset ``ahb_hresetn``
   ``ahb_hresetn`` is released synchronously to ``hclk`` by the system, as
@@ -737,14 +748,17 @@ Interrupt causes (core to ``rdm_cdc`` to ``rdm_ahb``)
 Size
 ----
 
-The design synthesizes to about 100,000 standard cells with ``SOFT_BANKS``
-12, and the plan is sized for that figure. Run synth-7 gives 100,098 cells
-beside the 12 soft banks and 2 descriptor tables: 29,944 flip-flops, 347
-clock gates, 9,934 buffers, 59,872 logic cells and one tie cell. The first
-plan's 50,000 cells (about 14,000 flip-flops and 36,000 other cells) was an
-estimate that left out the turbo band buffer and the bank crossbars.
-Nothing is added or taken out of the design to move the count. Sign-off's
-size check allows 1.5 times the planned size.
+The requirement asks for about 50,000 standard cells and 14 SRAM macros as
+placed. The design has the 14 macros but misses the cell count. It
+synthesizes to about 100,000 standard cells with ``SOFT_BANKS`` 12 (100,580
+in run signoff-8), twice the requirement. Sign-off's size check allows 1.5
+times the required 50,000 cells, so it fails, and the miss stands open in
+``signoff/pending``.
+
+Most of the excess is storage and steering built from standard cells. The
+turbo band buffer alone takes 28,160 cells, and the address, write and read
+crossbars of the banks take 6,572 (table below). Nothing is added to or
+taken out of the design to move the count.
 
 Cells by unit
 ~~~~~~~~~~~~~
