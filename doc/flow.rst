@@ -18,7 +18,28 @@ are in ``flow/rdm.sdc`` and the pin orders in ``flow/pins/``.
 Stages
 ------
 
-======================  ==========================  =====================================================
+======================  ============================  ===============================================================
+Target                  Script                        Result in build/flow/
+======================  ============================  ===============================================================
+``make kit``            ``flow/kit.py``               ``kit/`` (LEF, Liberty, layer map)
+``make synth``          ``flow/synth.tcl``            ``synth.v``, ``synth_cells.txt``
+``make scan``           ``flow/scan_swap.py``         ``scan.odb``, ``scan.v``
+``make floorplan``      ``flow/floorplan.py``         ``floorplan.odb``
+``make pdn``            ``flow/pdn.tcl``              ``pdn.odb``, ``pdn_share.txt``
+``make global-place``   ``flow/global_place.tcl``     ``global_placed.odb``
+``make place``          ``flow/place.tcl``            ``placed.odb``
+``make ir``             ``flow/ir.tcl``               ``ir.txt``
+``make stitch``         ``flow/scan_stitch.py``       ``stitched.odb``, ``scan_chains.txt``
+``make cts``            ``flow/cts.tcl``              ``cts.odb``, ``scan_chains_cts.txt``
+``make grt``            ``flow/grt.tcl``              ``grt.odb``, ``grt_congestion.rpt``
+``make route``          ``flow/route.tcl``            ``routed.odb``
+``make eco``            ``flow/extract.tcl``,         ``routed.spef``, ``eco.odb``, ``final.odb``, ``final.def``,
+                        ``flow/eco.tcl``,             ``final.v``
+                        ``flow/eco_route.tcl``
+``make gds``            ``def2stream.py``             ``final.gds``
+``make views``          ``flow/views*.tcl``           ``views/`` (LEF, Liberty, SPEF, netlists, SDC)
+======================  ============================  ===============================================================
+
 ``make flow`` runs the stages through placement and IR drop with the floorplan
 check, and ``make signoff`` runs them all. ``make help`` lists
 the targets. ``make clean-flow`` removes ``build/flow/``, and the flow works
@@ -453,11 +474,18 @@ core aspect 1.6 +/- 5%               ``global_placed.odb``
 keep-out around every macro          placement blockages
 macro orientations and column order  soft banks and descriptor tables
 pins on the sides and layers listed  ``flow/pins/*.txt``
-fronthaul bits facing across        pins of ``global_placed.odb``
+fronthaul bits facing across         pins of ``global_placed.odb``
 no pin above M7, no M8, M9, V7, V8   pins and technology
 routing layers M2 to M7              ``flow/settings.mk``
-chains of at most 700 flops          scan ports, once stitched
+scan flops fit the chains            scan flops and ``scan_in`` ports
+chains of at most 700 flops          ``stitched.odb``, in ``make signoff``
 ===================================  ================================
+
+The chains are stitched after placement, so the globally placed database
+of CI holds none. There the script judges only that the scan flops fit the
+chains at 700 flops each, and says that chain lengths were not judged.
+``make signoff`` runs it with ``--stitched`` on ``stitched.odb``, where it
+judges every chain's length and fails if no chain is stitched.
 
 ``make early`` runs ``signoff run signoff/rdm.toml --early`` on the
 globally placed database, which judges taps only for the cells that

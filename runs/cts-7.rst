@@ -1,5 +1,5 @@
 cts-7: where the insertion delay goes, and placed against extracted hold
-=======================================================================
+========================================================================
 
 The clock tree of cts-6 gives 443.9 ps of insertion delay at SS on the
 extracted routed design (signoff-2), against 350 ps. This run takes the

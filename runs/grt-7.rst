@@ -39,8 +39,9 @@ setup WNS after the tree      -128.09 ps  -86.22 ps   -120.26 ps  as grt-6    -8
 setup TNS after the tree      -1,767 ps   -1,570 ps   -2,057 ps   as grt-6    -849 ps
 overflow                      0           0           11          0           0
 global route wire             1.90 m      2.19 m      2.35 m      1.95 m      1.86 m
-M3 / M5 / M6 usage            55.8 / 36.8 57.7 / 46.3 60.8 / 51.3 57.9 / 41.6 52.1 / 37.0
-                              / 30.3      / 30.8      / 32.8      / 31.1      / 27.8
+M3 usage                      55.8%       57.7%       60.8%       57.9%       52.1%
+M5 usage                      36.8%       46.3%       51.3%       41.6%       37.0%
+M6 usage                      30.3%       30.8%       32.8%       31.1%       27.8%
 global route time             7 min       51 min      73 min      17 min      7 min
 setup WNS at grt              -301.23 ps  -376.15 ps  stopped     stopped     -75.02 ps
 setup TNS at grt              -3,221 ps   -359,714    stopped     stopped     -1,157 ps

@@ -1,5 +1,5 @@
 logic-1: netlist checks of sign-off on the clock-tree database
-=============================================================
+==============================================================
 
 No routed database exists yet, so the sign-off checks that read only the
 netlists were run early on the clock-tree databases. The configuration was

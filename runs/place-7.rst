@@ -47,7 +47,7 @@ x 40-50, y 20-30        43.2%, 15.05     31.6%, 10.36     26.9%, 10.79
 x 40-44, y 20-30        39.2%, 18.35     30.9%, 8.28      26.3%, 11.78
 x 5-60, y 0-50          36.5%, 10.49     23.4%, 6.32      25.9%, 7.41
 x 60-90, y 0-40         44.1%, 9.45      41.7%, 10.77     42.9%, 9.85
-Timing-driven inflation n/a              +5.17%           +2.61%
+Inflation for timing    n/a              +5.17%           +2.61%
 ======================  ===============  ===============  ===============
 
 Both caps thin the corner without emptying it. Trial A takes more out of

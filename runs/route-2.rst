@@ -60,8 +60,10 @@ Adjustments M2, M3, M4, M5, M6, M7           M3 demand   M5 demand  M7 demand  O
 ===========================================  ==========  =========  =========  ========
 0.3, 0.15, 0.1, 0.1, 0.1, 0.1 (committed)    1,112,071   483,756    63,662     0
 0.5, 0.4, 0.25, 0.15, 0.15, 0.1              885,110     738,557    204,915    0
-0.65, 0.5, 0.3, 0.15, 0.15, 0.15             not ended after 33 extra iterations
+0.65, 0.5, 0.3, 0.15, 0.15, 0.15             not ended   n/a        n/a        n/a
 ===========================================  ==========  =========  =========  ========
+
+The third map had not ended after 33 extra iterations.
 
 The second row moves a fifth of M3's demand to M5 and M7 with no overflow,
 in 23 minutes of global route.

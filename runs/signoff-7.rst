@@ -1,5 +1,5 @@
 signoff-7: thinner register-read corner, taps wide above M4, ECO order
-=====================================================================
+======================================================================
 
 This run took five changes through every stage and sign-off, on the
 release's RTL:
