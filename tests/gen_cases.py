@@ -242,11 +242,16 @@ class Case:
         return block
 
     def send(self, block, hold=0, figure=False, last_at=None, first_at=(),
-             extra_last=False, signal_after=None):
-        """Queue the block's demapper beats; last_at moves dmp_last"""
+             extra_last=False, signal_after=None, pause=None):
+        """Queue the block's demapper beats; last_at moves dmp_last
+
+        pause is (beat, cycles) and holds valid low for those cycles before that beat.
+        """
         count = -(-block.descriptor.e // 8)
         last_at = count - 1 if last_at is None else last_at
         for beat in range(count):
+            if pause is not None and beat == pause[0]:
+                self.delay("dmp", pause[1])
             data = 0
             for lane in range(8):
                 position = 8 * beat + lane
@@ -284,11 +289,16 @@ class Case:
             self.add("prior", entry(BEAT, flags=flags, tag=tag, data=data))
 
     def expect(self, block, figure=False, continuous=False, signal_after=None,
-               drain=0):
-        """Queue the block's output and save beats; drain is the expected figure"""
+               drain=0, pause=None):
+        """Queue the block's output and save beats; drain is the expected figure
+
+        pause is (beat, cycles) and holds ready low for those cycles before that beat.
+        """
         stream = "turbo" if is_turbo(block.layout) else "ldpc"
         count = len(block.output)
         for beat, data in enumerate(block.output):
+            if pause is not None and beat == pause[0]:
+                self.delay(stream, pause[1])
             flags = (LAST if beat == count - 1 else 0)
             argument = 0
             if beat == 0:
@@ -1147,6 +1157,7 @@ def case_stalls(case):
     case.wait("ahb", done)
     case.finish()
     one_bank_chain(case)
+    leaves_behind_clear(case)
 
 
 def one_bank_chain(case):
@@ -1171,6 +1182,59 @@ def one_bank_chain(case):
         case.run(case.make_block(0, index), signal_done=done if index == count - 1 else None)
     case.wait("ahb", done)
     case.finish()
+
+
+def leaves_behind_clear(case):
+    """Two LDPC blocks leave while the later one's last clear waits for its bank"""
+    clear_causes(case)
+
+    # Place the short blocks on bank 0
+    # The second one's tail word lies on bank 1, so its last read is there.
+    layout, entries = small_ldpc(case, 0, 0)
+    case.set_layout(0, 0, layout, entries)
+    tailed = ldpc(case, 2, 2, ncb=100, qm=1, banks=1, rows=6)
+    assert tailed.words - tailed.rows == 1
+    case.set_layout(0, 1, tailed, [(0, 7), (1, 200)])
+
+    # Combine 40 passes of ten words on bank 1
+    case.set_layout(0, 2, ldpc(case, 2, 3, ncb=150, qm=1, banks=1), [(1, 0)])
+    case.set_descriptor(0, 0, case.descriptor(0, rv=0, e=8))
+    case.set_descriptor(0, 1, case.descriptor(1, rv=0, e=8))
+    case.set_descriptor(0, 2, case.descriptor(2, rv=0, e=6000))
+    case.mode("dmp", 100)
+    case.mode("ldpc", 100)
+
+    # Sweep a pause in the long block's input
+    # The long block takes bank 1 in every cycle, so the tail read waits
+    # until the pause frees the bank. Where exactly one cycle is free, the
+    # read goes and its clear stays blocked while both short blocks leave.
+    for gap in range(1, 13):
+        armed = case.event()
+        draining = case.event()
+        done = case.event()
+        case.arm(0, 3)
+        case.signal("ahb", armed)
+        first = case.make_block(0, 0)
+        second = case.make_block(0, 1)
+        long = case.make_block(0, 2)
+        case.send(first, hold=armed)
+        case.send(second)
+        case.send(long, signal_after=(150, draining), pause=(400, gap))
+
+        # Drain from beat 150, hold the first block's last beat
+        # Beat 150 is past the bank's free cycles at the start of the
+        # combine. The hold of 300 cycles ends well after the pause and
+        # well before the combine.
+        case.wait("ldpc", draining)
+        case.expect(first, pause=(len(first.output) - 1, 300))
+        case.expect(second)
+        case.expect(long, signal_after=(len(long.output) - 1, done))
+
+        # Check the three leaves and the done cause
+        case.wait("ahb", done)
+        case.poll(arm_address(0), 3 << 16, 0x80FF0000, limit=300)
+        case.read(IRQ_STATUS, 0x1, 0xF)
+        case.write(IRQ_STATUS, 0xF)
 
 
 def case_errors(case):
