@@ -175,17 +175,35 @@ scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().st
 chains = [term for term in block.getBTerms() if term.getName().startswith("scan_in")]
 judge(len(scan_flops) <= limit * len(chains),
       f"{len(scan_flops)} scan flops fit {len(chains)} chains of at most {limit}")
+
+
+def next_scan_flop(net, seen):
+    """The scan flop whose SI the net reaches, directly or through buffers"""
+    for step in range(8):
+        if net is None:
+            return None
+        following = [iterm.getInst() for iterm in net.getITerms()
+                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen]
+        if following:
+            return following[0]
+        # Pass the port buffers of stitching
+        buffers = [iterm.getInst() for iterm in net.getITerms()
+                   if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF")]
+        if not buffers:
+            return None
+        net = buffers[0].findITerm("Y").getNet()
+    return None
+
+
 lengths = []
 for term in chains:
     net = term.getNet()
     length = 0
     seen = set()
-    while net is not None:
-        following = [iterm for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen]
-        if not following:
+    while True:
+        inst = next_scan_flop(net, seen)
+        if inst is None:
             break
-        inst = following[0].getInst()
         seen.add(inst.getName())
         length += 1
         net = inst.findITerm("QN").getNet()
@@ -193,6 +211,7 @@ for term in chains:
         lengths.append(length)
 if lengths:
     judge(max(lengths) <= limit, f"{len(lengths)} stitched chains, the longest {max(lengths)} flops, at most {limit} wanted")
+    judge(sum(lengths) == len(scan_flops), f"the chains hold {sum(lengths)} of {len(scan_flops)} scan flops")
 elif stitched:
     judge(False, f"stitched chains expected, but none of {len(chains)} scan inputs leads to a scan flop")
 else:
