@@ -46,7 +46,17 @@ step "global route"
 global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -verbose
 
 # Repair on global-route parasitics
-estimate_parasitics -global_routing
+# The routed nets' parasitics are written out and read back, and only the nets that a repair
+# changes are estimated from placement. Estimated from the global route itself, every repeater
+# reroutes its net on the congested grid: design repair took over 85 minutes on 745 slew misses
+# without finishing (grt-11), and hold repair made no progress in twenty minutes (grt-8).
+step "parasitics"
+# The estimate writes one file for each corner, named with the corner.
+estimate_parasitics -global_routing -spef_file $out/grt.spef
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $out/grt_$corner.spef
+}
 step "design repair"
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 step "setup repair"
@@ -56,16 +66,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAI
 # Placement parasitics left the tree's long node nets about 70 ps faster at the fast corner than
 # global route does, so hold repaired after the tree alone comes back at -79 ps here. The margin
 # covers the global route's optimism against sign-off's extraction (grt-6 against signoff-2).
-# With global-route parasitics the repair reroutes each changed net and made no progress in
-# twenty minutes (grt-8), so the routed nets' parasitics are written out and read back, and only
-# the nets that the repair changes are estimated from placement.
 step "hold repair"
-# The estimate writes one file for each corner, named with the corner.
-estimate_parasitics -global_routing -spef_file $out/grt.spef
-estimate_parasitics -placement
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $out/grt_$corner.spef
-}
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_PS) -max_buffer_percent 10
 
 # Legalize and route every net again
