@@ -48,8 +48,9 @@ global_route -congestion_report_file $out/grt_congestion.rpt -allow_congestion -
 # Repair on global-route parasitics
 # The routed nets' parasitics are written out and read back, and only the nets that a repair
 # changes are estimated from placement. Estimated from the global route itself, every repeater
-# reroutes its net on the congested grid: design repair took over 85 minutes on 745 slew misses
-# without finishing (grt-11), and hold repair made no progress in twenty minutes (grt-8).
+# reroutes its net on the congested grid: design repair ran 147 minutes without finishing, where
+# the read-back parasitics took one minute for 745 slew misses (grt-11), and hold repair made no
+# progress in twenty minutes (grt-8).
 step "parasitics"
 # The estimate writes one file for each corner, named with the corner.
 estimate_parasitics -global_routing -spef_file $out/grt.spef
