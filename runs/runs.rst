@@ -74,6 +74,8 @@ place-7      density cap, register read    n/a        n/a        n/a         n/a
 signoff-7    density cap, ECO order        -47.9      -2,866     -27.4       0         122       OPEN
 grt-10       trunk off M4, clock from M5   -488.26    -118,136   3.31        0         n/a       stopped
 route-7      trunk guides from M5          -33.03     -2,743     -6.01       0         104       n/a
+bench-4      RTL bench, three new cases    n/a        n/a        n/a         n/a       n/a       fail, then pass
+grt-11       repair on read-back SPEF      -62.63     -424       n/a         0         n/a       stopped
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -115,3 +117,7 @@ grt-10 gives the slack at the end of global route with ``MIN_CLOCK_LAYER``
 at M5, the trial that the record describes before its probes.
 route-7 gives the slack at the end of global route and the router's
 violations after five passes, with the trunk routed from its own guides.
+bench-4 gives the bench's verdict on the cases of three RTL faults,
+before and after their mends.
+grt-11 gives the probe's slack after setup repair on the global route's
+read-back parasitics, before hold repair and the second route.
