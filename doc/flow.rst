@@ -296,18 +296,20 @@ Routing
 ~~~~~~~
 
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
-layer adjustments of ``ROUTE_ADJUSTMENTS``, repairs design rules and setup
-on global-route parasitics, then repairs hold at SS, TT and FF with a
-margin of ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes every net
-globally again. The first route reaches no overflow only after some rip-up
-iterations, and an incremental route of the hold buffers alone stopped
-with 106 edges one or two tracks over capacity (run signoff-7). The global route makes the tree's long node nets slower than
-their placement estimate, so hold repaired after the tree alone came back
-at -79 ps here. For the hold repair the stage writes the global-route
-parasitics of each corner as SPEF and reads them back, so that the
-repair estimates only the nets that it changes. With global-route
-parasitics the repair reroutes every net it touches and made no progress
-in twenty minutes (run grt-8). The make rule fails on any overflow in the
+layer adjustments of ``ROUTE_ADJUSTMENTS``. It writes the global-route
+parasitics of each corner as SPEF and reads them back, repairs design
+rules and setup, then repairs hold at SS, TT and FF with a margin of
+``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes every net globally
+again. The repairs estimate from placement only the nets that they change.
+With parasitics taken from the global route itself, each repair reroutes
+the nets it touches on the congested grid: hold repair made no progress in
+twenty minutes (run grt-8), and design repair ran 147 minutes without
+finishing, where the read-back parasitics took one minute (run grt-11).
+The first route reaches no overflow only after some rip-up iterations, and
+an incremental route of the hold buffers alone stopped with 106 edges one
+or two tracks over capacity (run signoff-7). The global route makes the
+tree's long node nets slower than their placement estimate, so hold
+repaired after the tree alone came back at -79 ps here. The make rule fails on any overflow in the
 final congestion report. ``flow/route.tcl`` runs five passes of the
 detailed router (``ROUTE_ITERATIONS`` 4), fills the rows with decap and filler cells, checks
 antennas (the kit states no antenna rules), and writes ``routed.odb``
