@@ -60,13 +60,42 @@ setup repair                   not reached         3 minutes,
                                                    -62.63 ps
 =============================  ==================  ==================
 
+Stage with the fix
+------------------
+
+``make signoff`` then ran the stage again from the same ``cts.odb``. The
+repairs took six minutes in all, but setup repair began far worse than
+after the tree and the second global route did not converge::
+
+    [INFO RSZ-0038] Inserted 530 buffers in 702 nets.
+           0* | ... | -1455.985 |   -80596.5 |  -388392.6 |   2071 | tables.core_rdata\[18\]_reg/D
+        final | ... |  -135.100 |   -14275.9 |     -564.1 |     29 | tables.core_rdata\[10\]_reg/D
+    [INFO RSZ-0032] Inserted 1203 hold buffers.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_node_42_net
+
+===============================  ===============  ===============
+Figure                           After the tree   Global route
+===============================  ===============  ===============
+slew misses repaired             259 nets         702 nets
+setup before repair              -313.3 ps        -1,456.0 ps
+setup after repair               -85.7 ps         -135.1 ps
+hold buffers                     3,026            1,203
+===============================  ===============  ===============
+
+The second global route ran 50 extra iterations without reaching zero
+overflow, took the trunk rule off ``clock_node_42_net``, and was in its
+next series of iterations when the session ended the run, 48 minutes
+after it started. No ``grt.odb`` was written.
+
 Not checked
 -----------
 
-The probe stopped after setup repair, so hold repair, the second global
-route and the later stages have not run with the fix. The setup figure
-mixes the routed parasitics of unchanged nets with placement estimates of
-the repaired ones, and the stage's own report after the second route is
-the one to compare with route-7's -33.03 ps. The count of 745 slew misses
-comes from the read-back parasitics. The stopped run never reported its
-own count.
+The cause of the -1,456 ps paths into ``tables.core_rdata`` is not known.
+One suspect is that a net which design repair splits keeps the read-back
+parasitics of its whole routed length, where the repair should see only
+the part up to its new buffer. Another is the 710 slew misses themselves,
+more than any earlier run found at global route. Neither has been probed.
+The probe above stopped after setup repair, so its -62.63 ps and this
+run's -135.1 ps differ in thread count and route, and both mix routed and
+estimated parasitics. The count of 745 slew misses comes from the
+read-back parasitics. The stopped run never reported its own count.

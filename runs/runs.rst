@@ -75,7 +75,7 @@ signoff-7    density cap, ECO order        -47.9      -2,866     -27.4       0  
 grt-10       trunk off M4, clock from M5   -488.26    -118,136   3.31        0         n/a       stopped
 route-7      trunk guides from M5          -33.03     -2,743     -6.01       0         104       n/a
 bench-4      RTL bench, three new cases    n/a        n/a        n/a         n/a       n/a       fail, then pass
-grt-11       repair on read-back SPEF      -62.63     -424       n/a         0         n/a       stopped
+grt-11       repair on read-back SPEF      -135.10    -14,276    10.01       n/a       n/a       stopped
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -119,5 +119,5 @@ route-7 gives the slack at the end of global route and the router's
 violations after five passes, with the trunk routed from its own guides.
 bench-4 gives the bench's verdict on the cases of three RTL faults,
 before and after their mends.
-grt-11 gives the probe's slack after setup repair on the global route's
-read-back parasitics, before hold repair and the second route.
+grt-11 gives the stage's slack after setup and hold repair on the global
+route's read-back parasitics. Its second route did not converge.
