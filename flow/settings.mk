@@ -109,9 +109,12 @@ export MIN_CLOCK_LAYER   = M4
 # straps' via stacks (flow/trunk_guides.tcl). The taps keep MIN_CLOCK_LAYER, since kept off M4 as
 # well they made the signals detour (grt-10).
 export TRUNK_MIN_LAYER   = M5
-# Higher adjustments on M2 to M4 move vertical wires from M3, where the cells' pins are reached,
-# to M5 and M7 (route-2).
-export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15 M7 0.1
+# M3 keeps a high adjustment, which moves vertical wires from M3, where the cells' pins are
+# reached, to M5 and M7 (route-2). M2 and M4 hold back less, since the south band under the banks
+# runs short of horizontal tracks. With M2 at 0.5 and M4 at 0.25 the first global route needed
+# 34 rip-up iterations and 42 minutes, and its detours left setup at -1,577 ps. At 0.4 and 0.2 it
+# needed 16 iterations and 14 minutes, with setup at -242.7 ps before any repair (grt-12).
+export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.1
 # The detailed router stops after its fifth pass (iteration 4). The first pass leaves about
 # 80,000 violations at this size (route-2), and each further pass takes half an hour or more.
 export ROUTE_ITERATIONS  = 4
