@@ -296,7 +296,11 @@ Routing
 ~~~~~~~
 
 ``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
-layer adjustments of ``ROUTE_ADJUSTMENTS``. It writes the global-route
+layer adjustments of ``ROUTE_ADJUSTMENTS``. M2 and M4 hold back less than
+M3, since the band under the south row of banks runs short of horizontal
+tracks. Holding back half of M2 and a quarter of M4 there, the first route
+cleared its overflow only after 34 rip-up iterations, and its detours cost
+up to 1.5 ns on the register-read crossing (run grt-12). It writes the global-route
 parasitics of each corner as SPEF and reads them back, repairs design
 rules and setup, then repairs hold at SS, TT and FF with a margin of
 ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes every net globally
