@@ -127,7 +127,9 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 # sign-off extracts their routes. The ECO routes the changed nets globally and then every net in
 # detail again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else
 # can run beside it (eco-2).
-export ECO_ROUNDS        = 1
+# The ECO is off for run signoff-8. Its second route, global and detailed, of every net takes as
+# long as the route stage, which took over 90 minutes with the present guides.
+export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 5
 # The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
 # (signoff-6), so setup repair aims 20 ps above zero.
