@@ -128,7 +128,7 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 # detail again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else
 # can run beside it (eco-2).
 # The ECO is off for run signoff-8. Its second route, global and detailed, of every net takes as
-# long as the route stage, which took over 90 minutes with the present guides.
+# long as the route stage, which took 113 minutes in that run.
 export ECO_ROUNDS        = 0
 export ECO_HOLD_MARGIN_PS = 5
 # The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
