@@ -1,16 +1,16 @@
 name,figure,value
 rdm,bench_ldpc_entry_cycles,3223
 rdm,bench_turbo_drain_cycles,1537
-rdm,cell_area_um2,20970
+rdm,cell_area_um2,21316.4
 rdm,core_area_um2,72684.4
 rdm,die_area_um2,75097.5
-rdm,excepted_endpoints,18308
+rdm,excepted_endpoints,18880
 rdm,exceptions,8
-rdm,hold_slack_ns,-0.027411
+rdm,hold_slack_ns,-0.039622
 rdm,max_delays_ns,0.943
 rdm,period_ns,0.943
-rdm,power_mw,112.901
-rdm,setup_slack_ns,-0.047885
-rdm,synth_cells,100289
-rdm,timed_endpoints,132518
-rdm,wire_length_um,1.57363e+06
+rdm,power_mw,112.326
+rdm,setup_slack_ns,-0.298059
+rdm,synth_cells,100174
+rdm,timed_endpoints,132506
+rdm,wire_length_um,1.64576e+06
