@@ -361,6 +361,9 @@ stopped at a new pin each time (run signoff-6). The second detailed route
 therefore costs about as much time as the route stage.
 
 With ``ECO_ROUNDS`` at 0 the stage writes the routed database as it is.
+The settings have it at 0 at present, so that sign-off follows the route
+stage directly, and the slew, hold and most of the setup that the ECO
+repairs stay open (run signoff-8).
 
 GDS and views
 ~~~~~~~~~~~~~

@@ -77,12 +77,13 @@ route-7      trunk guides from M5          -33.03     -2,743     -6.01       0  
 bench-4      RTL bench, three new cases    n/a        n/a        n/a         n/a       n/a       fail, then pass
 grt-11       repair on read-back SPEF      -135.10    -14,276    10.01       n/a       n/a       stopped
 grt-12       M2 0.4, M4 0.2 held back      -283.13    -17,179    -0.82       0         n/a       39,230
+signoff-8    mended RTL, ECO off           -298.1     -29,330    -39.6       0         2,185     FAIL, stale row
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
 (with ir-1), ``place-3.rst`` (with synth-3), ``cts-1.rst``, ``cts-2.rst``,
 ``grt-1.rst`` (with scan-1), ``cts-3.rst``, ``place-4.rst`` (with cts-4),
-``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``, ``route-5.rst``, ``grt-9.rst``, ``eco-1.rst``, ``ir-4.rst``, ``cts-8.rst``, ``signoff-4.rst``, ``eco-2.rst``, ``signoff-5.rst``, ``route-6.rst``, ``signoff-6.rst``, ``place-6.rst``, ``place-7.rst``, ``signoff-7.rst``, ``grt-10.rst``, ``route-7.rst``, ``bench-4.rst``, ``grt-11.rst``, ``grt-12.rst``. The overflow of grt-2 is
+``grt-2.rst``, ``logic-1.rst``, ``bench-3.rst``, ``route-1.rst`` (with grt-3), ``synth-4.rst``, ``synth-5.rst``, ``grt-4.rst``, ``place-5.rst``, ``synth-6.rst``, ``grt-5.rst``, ``cts-5.rst``, ``synth-7.rst``, ``route-2.rst``, ``signoff-1.rst``, ``cts-6.rst``, ``route-3.rst`` (with grt-6), ``ir-2.rst``, ``signoff-2.rst``, ``xcheck-1.rst``, ``murphi-1.rst``, ``cts-7.rst``, ``ir-3.rst``, ``equiv-1.rst``, ``synth-8.rst``, ``grt-7.rst``, ``views-1.rst``, ``grt-8.rst``, ``route-4.rst``, ``signoff-3.rst``, ``views-2.rst``, ``route-5.rst``, ``grt-9.rst``, ``eco-1.rst``, ``ir-4.rst``, ``cts-8.rst``, ``signoff-4.rst``, ``eco-2.rst``, ``signoff-5.rst``, ``route-6.rst``, ``signoff-6.rst``, ``place-6.rst``, ``place-7.rst``, ``signoff-7.rst``, ``grt-10.rst``, ``route-7.rst``, ``bench-4.rst``, ``grt-11.rst``, ``grt-12.rst``, ``signoff-8.rst``. The overflow of grt-2 is
 that of a route stopped after two extra iterations. synth-1 and synth-2 are described in
 place-1 and place-2. sim11-1 is the output of ``make sim11`` (the LDPC block
 entered in 3,223 cycles at eleven banks, BENCH PASS). views-1 builds and
@@ -124,3 +125,7 @@ grt-11 gives the stage's slack after setup and hold repair on the global
 route's read-back parasitics. Its second route did not converge.
 grt-12 gives the slack at the end of the global route stage, after its
 second route, with less held back on M2 and M4.
+signoff-8 gives sign-off's extracted figures of the present RTL and flow
+with the timing ECO off, with the markers of sign-off's routing check in
+the DRC column. Its verdict failed only on the pending row of the clock
+check, which had nothing left under it.
