@@ -88,7 +88,15 @@ nothing failed any more::
     fail pending/*: nothing fails under the pending row rdm:clocks: remove the row
 
 The row is removed, and the other rows are narrowed to the items that
-failed, each with its figure.
+failed, each with its figure. A second call, ``signoff run signoff/rdm.toml --only
+size,clocks,slack,electrical,lvs``, with the narrowed rows on the same
+build, ended::
+
+    PASS  clocks       16 of 16 items passed, 2043 s
+    SIGNOFF PARTIAL rdm (not signed off): 1 passed; open: size, lvs, slack, electrical
+
+The drc and routing checks were not run again with the narrowed rows.
+Their rows name the items that the full run reported.
 
 =======================  ==============================  ==============================
 Check                    signoff-7 (release RTL, ECO)    signoff-8 (present RTL, no ECO)
