@@ -360,7 +360,8 @@ module rdm_addr_ldpc (
   end
 
   // Set the filler and wrap targets
-  // A filler range that starts at 0 makes the wrap land after it.
+  // A filler range that starts at 0 makes the wrap land after it. A filler range that ends at
+  // Ncb is left as a wrap is, at position 0 with the filler start as the next boundary.
   logic [14:0] filler_end_short;
   logic        filler_reaches_end;
 
@@ -377,7 +378,7 @@ module rdm_addr_ldpc (
                              12'd0, 3'd0, 8'd0);
       end
       if (filler_reaches_end) begin
-        filler_target <= place(15'd0, ncb, 1'b0, 12'd0, 3'd0, 8'd0);
+        filler_target <= place(15'd0, filler_start, 1'b1, 12'd0, 3'd0, 8'd0);
       end else begin
         filler_target <= place(filler_end_short, ncb - filler_end_short, 1'b0,
                                {1'b0, filler_end[14:4]}, small_remainder, small_quotient[7:0]);
