@@ -37,8 +37,11 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 
 # Placement
 export PLACE_DENSITY     = 0.62
-# Box of lower density over the register-read corner, in um, and its highest density in percent
-export SPARSE_BOX_UM     = 30 0 60 40
+# Box of lower density over the register-read corner and the band under the south banks, in um,
+# and its highest density in percent. The band's cells sat at 50 to 67% of each 10 um bin, and
+# 1,793 of the router's 2,189 violations and most of the first global route's overflow lay in
+# x 70 to 100 um, y 0 to 36 um, on nets of under 20 um (signoff-8).
+export SPARSE_BOX_UM     = 30 0 110 40
 export SPARSE_BOX_DENSITY = 65
 # Legalization keeps a site free beside every cell, which global placement's padding of one site
 # already budgets for. The signal pins of abutting cells crowd the router's access on M2, and
@@ -115,9 +118,10 @@ export TRUNK_MIN_LAYER   = M5
 # 34 rip-up iterations and 42 minutes, and its detours left setup at -1,577 ps. At 0.4 and 0.2 it
 # needed 16 iterations and 14 minutes, with setup at -242.7 ps before any repair (grt-12).
 export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.1
-# The detailed router stops after its fifth pass (iteration 4). The first pass leaves about
-# 80,000 violations at this size (route-2), and each further pass takes half an hour or more.
-export ROUTE_ITERATIONS  = 4
+# The detailed router stops after its seventh pass (iteration 6). The first pass leaves about
+# 80,000 violations at this size (route-2), and the fifth still halved what the fourth had left
+# (signoff-8). Passes on a few hundred violations take minutes.
+export ROUTE_ITERATIONS  = 6
 export ROUTE_THREADS     = 14
 # Each Vt flavour needs fill of its own implant.
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
