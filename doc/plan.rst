@@ -389,13 +389,17 @@ code does not use (``k`` for LDPC, and ``bg``, ``qm``, ``zc``, ``ncb`` and
 Throughput
 ----------
 
-The input takes 8 LLRs a cycle. A full LDPC block (25,344 LLRs) takes 3,168
-beats, and the limit of 3,400 cycles from the first cycle that
-``dmp_valid`` offers the block to the acceptance of its last beat leaves 232
-cycles for the descriptor fetch, the scoreboard check, ``k0`` and the row
-starts, and conflicts. The input makes about half a word request a cycle,
-one read and one write, spread over the interleaved banks. With the two
-codes on different banks the LDPC input never meets a turbo drain.
+The input takes 8 LLRs a cycle while its requests carry whole words, as they
+do for LDPC blocks and large turbo blocks. A turbo block's runs end at each
+sub-block column, so smaller turbo blocks enter more slowly, about one beat
+in 2.4 cycles at K 512 and one in 19.5 at K 40 (run rate-1). A full LDPC
+block (25,344 LLRs) takes 3,168 beats, and the limit of 3,400 cycles from
+the first cycle that ``dmp_valid`` offers the block to the acceptance of its
+last beat leaves 232 cycles for the descriptor fetch, the scoreboard check,
+``k0`` and the row starts, and conflicts. On blocks whose requests carry
+whole words, the input makes about half a word request a cycle, one read and
+one write, spread over the interleaved banks. With the two codes on
+different banks the LDPC input never meets a turbo drain.
 
 Back-to-back full LDPC blocks use the same seven banks, so block ``n+1`` is
 accepted only after block ``n`` has left: about 3,168 input cycles, the

@@ -78,6 +78,8 @@ bench-4      RTL bench, three new cases    n/a        n/a        n/a         n/a
 grt-11       repair on read-back SPEF      -135.10    -14,276    10.01       n/a       n/a       stopped
 grt-12       M2 0.4, M4 0.2 held back      -283.13    -17,179    -0.82       0         n/a       39,230
 signoff-8    mended RTL, ECO off           -298.1     -29,330    -39.6       0         2,185     FAIL, stale row
+rate-1       input rate by block size      n/a        n/a        n/a         n/a       n/a       19,452 cycles,
+                                                                                                 turbo K 40
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -129,3 +131,5 @@ signoff-8 gives sign-off's extracted figures of the present RTL and flow
 with the timing ECO off, with the markers of sign-off's routing check in
 the DRC column. Its verdict failed only on the pending row of the clock
 check, which had nothing left under it.
+rate-1 gives the cycles that a block of E 8,000 takes to enter, for the
+smallest turbo block.
