@@ -456,6 +456,7 @@ def case_ldpc_sizes(case):
     case.wait("ahb", done)
     case.finish()
     filler_corners(case)
+    filler_at_end(case)
 
 
 def filler_corners(case):
@@ -480,6 +481,71 @@ def filler_corners(case):
         case.run(case.make_block(1, index), signal_done=done if last else None)
     case.wait("ahb", done)
     case.finish()
+
+
+def filler_at_end(case):
+    """Filler ranges that end at Ncb, with walks that wrap twice, on parity 1"""
+    # Ncb is K-2Zc, so the filler runs up to the end of the buffer. After each
+    # jump over it the walk goes on at position 0 and must skip it again. In
+    # the third layout k0 of rv 3 lies inside the filler, so the walk starts
+    # at position 0.
+    shelf = Shelf(list(range(0, 12)))
+    geometries = [
+        # bg, zc, k_prime, ncb, qm, rv, e, banks
+        (1, 2, 36, 40, 1, 0, 80, 1),
+        (2, 44, 375, 352, 2, 1, 914, 3),
+        (1, 8, 112, 160, 2, 3, 400, 2),
+    ]
+    for index, (bg, zc, k_prime, ncb, qm, rv, e, banks) in enumerate(geometries):
+        layout = ldpc(case, bg, zc, k_prime, ncb=ncb, qm=qm, banks=banks)
+        assert layout.filler_start + layout.filler_count == ncb
+        case.set_layout(1, index, layout, shelf.place(layout))
+        case.set_descriptor(1, index, case.descriptor(index, rv=rv, e=e))
+    case.arm(1, len(geometries))
+
+    # Send +1 on every LLR of the first block
+    # Positions 0 to 15 then sum three passes and 16 to 31 two, and the
+    # filler 32 to 39 leaves as +127.
+    blocks = [case.make_block(1, 0, llrs=[1] * 80)]
+    assert buffer_values(case, blocks[0])[:40] == [3] * 16 + [2] * 16 + [127] * 8, "sums at Ncb 40"
+    blocks += [case.make_block(1, index) for index in range(1, len(geometries))]
+
+    # Check the filler and the wraps of each block
+    for block in blocks:
+        layout = block.layout
+        values = buffer_values(case, block)[layout.filler_start:layout.ncb]
+        assert values == [127] * layout.filler_count, "filler at Ncb"
+        assert most_wraps(case, block) >= 2, "walk wraps twice"
+
+    # Run the blocks in turn
+    done = case.event()
+    for index, block in enumerate(blocks):
+        case.run(block, signal_done=done if index == len(blocks) - 1 else None)
+    case.wait("ahb", done)
+    case.finish()
+
+
+def buffer_values(case, block):
+    """Output LLRs of an LDPC block by buffer position, after the punctured columns"""
+    zc = block.layout.zc
+    per_column = -(-zc // 16)
+    values = []
+    for beat, data in enumerate(block.output[2 * per_column:]):
+        lanes = case.model.beat_lanes(data, 16)
+        values += lanes[:min(16, zc - 16 * (beat % per_column))]
+    return values
+
+
+def most_wraps(case, block):
+    """Most wraps at the buffer end that the walk of one row makes"""
+    layout, descriptor = block.layout, block.descriptor
+    cycle = case.model.walk_cycle(layout, descriptor.rv)
+    length = descriptor.e // layout.qm
+    wraps = 0
+    for row in range(layout.qm):
+        walk = [cycle[(row * length + symbol) % len(cycle)] for symbol in range(length)]
+        wraps = max(wraps, sum(after < before for before, after in zip(walk, walk[1:])))
+    return wraps
 
 
 def case_turbo_sizes(case):
