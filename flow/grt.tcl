@@ -79,6 +79,18 @@ pad_cells
 detailed_placement
 route_with_high_trunk $out/grt_congestion_repaired.rpt
 
+# Swap slow paths of the second route to faster thresholds
+# The second route lays some repaired nets out anew and slows them (grt-12). A threshold swap
+# keeps each cell's footprint and pins, so no guide changes and no net is routed again (grt-13).
+step "threshold swap"
+estimate_parasitics -global_routing -spef_file $out/grt_second.spef
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $out/grt_second_$corner.spef
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(SETUP_REPAIR_ARGS) \
+    -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down
+
 # Report timing at both corners
 step "report"
 estimate_parasitics -global_routing

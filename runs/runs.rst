@@ -80,6 +80,7 @@ grt-12       M2 0.4, M4 0.2 held back      -283.13    -17,179    -0.82       0  
 signoff-8    mended RTL, ECO off           -298.1     -29,330    -39.6       0         2,185     FAIL, stale row
 rate-1       input rate by block size      n/a        n/a        n/a         n/a       n/a       19,452 cycles,
                                                                                                  turbo K 40
+grt-13       repair after second route     -159.44    -3,957     n/a         0         n/a       n/a
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -133,3 +134,5 @@ the DRC column. Its verdict failed only on the pending row of the clock
 check, which had nothing left under it.
 rate-1 gives the cycles that a block of E 8,000 takes to enter, for the
 smallest turbo block.
+grt-13 gives the setup at SS after a threshold swap on the read-back
+parasitics of grt-12's second route, before any reroute.
