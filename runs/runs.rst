@@ -81,6 +81,7 @@ signoff-8    mended RTL, ECO off           -298.1     -29,330    -39.6       0  
 rate-1       input rate by block size      n/a        n/a        n/a         n/a       n/a       19,452 cycles,
                                                                                                  turbo K 40
 grt-13       repair after second route     -159.44    -3,957     n/a         0         n/a       n/a
+bench-5      filler that ends at Ncb       n/a        n/a        n/a         n/a       n/a       fail, then pass
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -136,3 +137,5 @@ rate-1 gives the cycles that a block of E 8,000 takes to enter, for the
 smallest turbo block.
 grt-13 gives the setup at SS after a threshold swap on the read-back
 parasitics of grt-12's second route, before any reroute.
+bench-5 gives the bench's verdict on LDPC layouts whose filler ends at Ncb,
+before and after the mend of the LDPC address.
