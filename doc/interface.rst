@@ -281,8 +281,8 @@ Word  Bits   Field         Meaning
 An LDPC layout must place its filler bits wholly inside the circular buffer,
 so ``filler_start + filler_count`` must not exceed ``ncb``. Every NR layout
 meets this, because ``Ncb`` is at least ``K-2Zc`` there. The block's output
-for a layout that breaks the rule is not defined, and the testbench does not
-use one.
+for a layout that breaks the rule is not defined. The testbench plays one
+such layout, with a walk that never reaches the filler.
 
 PARTITION
 ~~~~~~~~~
