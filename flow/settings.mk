@@ -37,11 +37,10 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* 
 
 # Placement
 export PLACE_DENSITY     = 0.62
-# Box of lower density over the register-read corner and the band under the south banks, in um,
-# and its highest density in percent. The band's cells sat at 50 to 67% of each 10 um bin, and
-# 1,793 of the router's 2,189 violations and most of the first global route's overflow lay in
-# x 70 to 100 um, y 0 to 36 um, on nets of under 20 um (signoff-8).
-export SPARSE_BOX_UM     = 30 0 110 40
+# Box of lower density over the register-read corner, in um, and its highest density in percent.
+# Widened over the band under the south banks, it moved the tables' logic north of the band, and
+# the nets across the second bank column overflowed M4 and M6 (place-8).
+export SPARSE_BOX_UM     = 30 0 60 40
 export SPARSE_BOX_DENSITY = 65
 # Legalization keeps a site free beside every cell, which global placement's padding of one site
 # already budgets for. The signal pins of abutting cells crowd the router's access on M2, and
@@ -118,10 +117,10 @@ export TRUNK_MIN_LAYER   = M5
 # 34 rip-up iterations and 42 minutes, and its detours left setup at -1,577 ps. At 0.4 and 0.2 it
 # needed 16 iterations and 14 minutes, with setup at -242.7 ps before any repair (grt-12).
 export ROUTE_ADJUSTMENTS = M2 0.4 M3 0.4 M4 0.2 M5 0.15 M6 0.15 M7 0.1
-# The detailed router stops after its seventh pass (iteration 6). The first pass leaves about
+# The detailed router stops after its tenth pass (iteration 9). The first pass leaves about
 # 80,000 violations at this size (route-2), and the fifth still halved what the fourth had left
-# (signoff-8). Passes on a few hundred violations take minutes.
-export ROUTE_ITERATIONS  = 6
+# (signoff-8). Passes on a few thousand violations take minutes.
+export ROUTE_ITERATIONS  = 9
 export ROUTE_THREADS     = 14
 # Each Vt flavour needs fill of its own implant.
 export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
@@ -131,9 +130,7 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 # sign-off extracts their routes. The ECO routes the changed nets globally and then every net in
 # detail again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else
 # can run beside it (eco-2).
-# The ECO is off for run signoff-8. Its second route, global and detailed, of every net takes as
-# long as the route stage, which took 113 minutes in that run.
-export ECO_ROUNDS        = 0
+export ECO_ROUNDS        = 1
 export ECO_HOLD_MARGIN_PS = 5
 # The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
 # (signoff-6), so setup repair aims 20 ps above zero.
