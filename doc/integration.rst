@@ -354,9 +354,9 @@ every port in shift   all                      all         either     3,000 ps
 (run signoff-3).
 
 Sign-off times both modes at SS, TT and FF on parasitics extracted from the
-layout. On the present design (run signoff-8, with the timing ECO off) its
-verdict failed only on a pending row under which nothing failed any more,
-and each miss is listed with its figure in ``signoff/pending``.
+layout. The figures below are those of the latest layout, run signoff-8,
+which was built from the RTL before the mend of the LDPC address with the
+timing ECO off. Each miss stands with its figure in ``signoff/pending``.
 
 ===================================  ===================================  =========
 Figure                               Value                                Run
@@ -366,7 +366,7 @@ Output setup, func, SS               -39.9 ps on 21 of 723 outputs        signof
 Setup, func, TT and FF               -35.7 ps on 2 and +114.0 ps          signoff-8
 Hold, func, SS, TT and FF            +8.5, -19.0 and -39.6 ps             signoff-8
 Output hold, func, FF                +22.5 ps                             signoff-8
-Sign-off verdict                     FAIL on a stale pending row          signoff-8
+Sign-off verdict                     FAIL                                 signoff-8
 ===================================  ===================================  =========
 
 SRAM figures
