@@ -295,30 +295,34 @@ repaired for long wires before timing repair.
 Routing
 ~~~~~~~
 
-``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the
-layer adjustments of ``ROUTE_ADJUSTMENTS``. M2 and M4 hold back less than
-M3, since the band under the south row of banks runs short of horizontal
-tracks. Holding back half of M2 and a quarter of M4 there, the first route
-cleared its overflow only after 34 rip-up iterations, and its detours cost
-up to 1.5 ns on the register-read crossing (run grt-12). It writes the global-route
-parasitics of each corner as SPEF and reads them back, repairs design
-rules and setup, then repairs hold at SS, TT and FF with a margin of
+``flow/grt.tcl`` routes globally on M2 to M7, clocks from M4, with the layer
+adjustments of ``ROUTE_ADJUSTMENTS``. M2 and M4 hold back less than M3,
+since the band under the south row of banks runs short of horizontal tracks.
+Holding back half of M2 and a quarter of M4 there, the first route cleared
+its overflow only after 34 rip-up iterations, and its detours cost up to 1.5
+ns on the register-read crossing (run grt-12). It writes the global-route
+parasitics of each corner as SPEF and reads them back, repairs design rules
+and setup, then repairs hold at SS, TT and FF with a margin of
 ``GRT_HOLD_MARGIN_PS`` (10 ps), legalizes and routes every net globally
 again. The repairs estimate from placement only the nets that they change.
-With parasitics taken from the global route itself, each repair reroutes
-the nets it touches on the congested grid: hold repair made no progress in
+With parasitics taken from the global route itself, each repair reroutes the
+nets it touches on the congested grid: hold repair made no progress in
 twenty minutes (run grt-8), and design repair ran 147 minutes without
-finishing, where the read-back parasitics took one minute (run grt-11).
-The first route reaches no overflow only after some rip-up iterations, and
-an incremental route of the hold buffers alone stopped with 106 edges one
-or two tracks over capacity (run signoff-7). The global route makes the
-tree's long node nets slower than their placement estimate, so hold
-repaired after the tree alone came back at -79 ps here. The make rule fails on any overflow in the
-final congestion report. ``flow/route.tcl`` runs five passes of the
-detailed router (``ROUTE_ITERATIONS`` 4), fills the rows with decap and filler cells, checks
-antennas (the kit states no antenna rules), and writes ``routed.odb``
-before any extraction, since extraction drops the router's patches from
-the database. The fill comes after routing, as in the platform's own flow,
+finishing, where the read-back parasitics took one minute (run grt-11). The
+first route reaches no overflow only after some rip-up iterations, and an
+incremental route of the hold buffers alone stopped with 106 edges one or
+two tracks over capacity (run signoff-7). The global route makes the tree's
+long node nets slower than their placement estimate, so hold repaired after
+the tree alone came back at -79 ps here. The second route lays some repaired
+nets out anew and slows them, so the stage then reads the second route's
+parasitics back and swaps cells on slow paths to faster thresholds. A swap
+keeps each cell's footprint and pins, so every guide stays valid and no net
+is routed again (run grt-13). The make rule fails on any overflow in the
+final congestion report. ``flow/route.tcl`` runs ten passes of the detailed
+router (``ROUTE_ITERATIONS`` 9), fills the rows with decap and filler cells,
+checks antennas (the kit states no antenna rules), and writes ``routed.odb``
+before any extraction, since extraction drops the router's patches from the
+database. The fill comes after routing, as in the platform's own flow,
 because the decap cells carry M1 shapes that crowd their neighbours' pin
 access.
 
@@ -360,10 +364,8 @@ row, each with the nets of the last attempt's pin taken off as well,
 stopped at a new pin each time (run signoff-6). The second detailed route
 therefore costs about as much time as the route stage.
 
-With ``ECO_ROUNDS`` at 0 the stage writes the routed database as it is.
-The settings have it at 0 at present, so that sign-off follows the route
-stage directly, and the slew, hold and most of the setup that the ECO
-repairs stay open (run signoff-8).
+With ``ECO_ROUNDS`` at 0 the stage writes the routed database as it is,
+and sign-off follows the route stage directly.
 
 GDS and views
 ~~~~~~~~~~~~~
