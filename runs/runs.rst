@@ -83,6 +83,7 @@ rate-1       input rate by block size      n/a        n/a        n/a         n/a
 grt-13       repair after second route     -159.44    -3,957     n/a         0         n/a       n/a
 bench-5      filler that ends at Ncb       n/a        n/a        n/a         n/a       n/a       fail, then pass
 place-8      sparse box over south band    +7.56      0          not judged  3,920     n/a       24,297
+route-8      present RTL, ten passes       -153.00    -20,268    -2.59       0         598       n/a
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -142,3 +143,5 @@ bench-5 gives the bench's verdict on LDPC layouts whose filler ends at Ncb,
 before and after the mend of the LDPC address.
 place-8 gives the placement slack and the overflow of a first global route
 with two rip-up iterations, with the sparse box over the south band.
+route-8 gives the slack at the end of global route and the router's
+violations after ten passes, for the present RTL.
