@@ -6,8 +6,8 @@ This run lays out the present RTL, with the mend of the LDPC address, by
 the flow since signoff-8 take part: the sparse box is back at the
 register-read corner (place-8), global route swaps thresholds after its
 second route (grt-13), and the detailed router runs ten passes instead of
-five. The timing ECO then started and did not finish within the session,
-so this run has no sign-off.
+five. The timing ECO then started, and it had not finished its second
+detailed route when the session ended, so this run has no sign-off.
 
 Placement and the tree
 ----------------------
@@ -65,10 +65,28 @@ tables: 199 ``OA33x2`` cells of seven pins each, with 63 ``AND4x1`` and 46
 ``OR3x1``, on 68 of its 144 um2. The nets with the most violations are the
 multiplexer's buffered select lines, each of 32 to 57 loads.
 
+The timing ECO
+--------------
+
+The ECO extracted the routed database in 86 s and read it at SS and FF
+with its own timer::
+
+    eco: routed timing
+    worst slack max -179.33
+    worst slack min -23.93
+    tns max -24929.44
+
+Design repair found 262 slew misses against the limit less 20% and
+inserted 225 buffers. Setup repair went from -152.51 to -116.45 ps, aiming
+20 ps above zero, and left 38 endpoints short, the worst again on clock
+gate enables in ``turbo_out``. Hold repair inserted 211 buffers and reached
++5.0 ps. The ECO then routed globally again and had started its second
+detailed route of every net when the session ended.
+
 Not checked
 -----------
 
-The ECO, the views and sign-off did not run on this database, so it has
-no extracted timing, slew, DRC or LVS figures. Its hold repair, slew
-repair and second detailed route are what signoff-7 relied on for its
-slew and hold figures.
+The ECO's detailed route, the views and sign-off did not run, so this
+layout has no final database and no sign-off figures for slew, timing,
+DRC or LVS. The ECO's figures above are its own timer's, on the routed
+wires before its repairs were routed.
