@@ -7,7 +7,7 @@ the flow since signoff-8 take part: the sparse box is back at the
 register-read corner (place-8), global route swaps thresholds after its
 second route (grt-13), and the detailed router runs ten passes instead of
 five. The timing ECO then started, and it had not finished its second
-detailed route when the session ended, so this run has no sign-off.
+detailed route when the run was stopped, so this run has no sign-off.
 
 Placement and the tree
 ----------------------
@@ -81,7 +81,7 @@ inserted 225 buffers. Setup repair went from -152.51 to -116.45 ps, aiming
 20 ps above zero, and left 38 endpoints short, the worst again on clock
 gate enables in ``turbo_out``. Hold repair inserted 211 buffers and reached
 +5.0 ps. The ECO then routed globally again and had started its second
-detailed route of every net when the session ended.
+detailed route of every net when the run was stopped.
 
 Not checked
 -----------
