@@ -84,6 +84,8 @@ grt-13       repair after second route     -159.44    -3,957     n/a         0  
 bench-5      filler that ends at Ncb       n/a        n/a        n/a         n/a       n/a       fail, then pass
 place-8      sparse box over south band    +7.56      0          not judged  3,920     n/a       24,297
 route-8      present RTL, ten passes       -153.00    -20,268    -2.59       0         598       n/a
+signoff-9    present RTL, timing ECO       -93.9      -3,652     -2.2        0         673       FAIL
+place-9      second box, wider padding     +10.58     0          not judged  n/a       n/a       24,442
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -145,3 +147,8 @@ place-8 gives the placement slack and the overflow of a first global route
 with two rip-up iterations, with the sparse box over the south band.
 route-8 gives the slack at the end of global route and the router's
 violations after ten passes, for the present RTL.
+signoff-9 gives sign-off's extracted figures of the route-8 layout after
+the timing ECO, with the markers of sign-off's routing check in the DRC
+column.
+place-9 gives the placement slack and the placement area of the trial
+with a second sparse box.
