@@ -9,8 +9,8 @@ placement of route-8 holds 1,044 cells, among them 425 OA33x2, 122 AND4x1,
 entries for the register read and the lookups. Counted by cell centres
 in 5 um bins of route-8's placement, the window reaches 19.7 signal pins
 a square micrometre, and 582 of the 615 violations in the south band lie
-in bins of 14 or more. Two changes were tried
-at placement, each on the route-8 build's inputs. Neither reached the
+in bins of 14 or more. Three changes were tried
+at placement, each on the route-8 build's inputs. None reached the
 tree or global route.
 
 What ran
@@ -25,6 +25,10 @@ Trial B kept the global placement of route-8 and changed only the
 padding of detailed placement in crowded bins: three sites each side on
 the pin-dense masters instead of two, and two sites each side on every
 other cell of such a bin instead of one.
+
+Trial C gave the OA33x2, AO33x2, AND5x1 and AND4x1 masters four sites
+of padding each side with ``set_placement_padding -masters`` ahead of
+global placement, on four threads.
 
 Results
 -------
@@ -51,12 +55,18 @@ In trial B the pin density barely changed. The bins are about half
 full, so the wider padding takes up free sites beside each cell and
 moves few cells out of their bin.
 
+Trial C placed every cell where route-8's global placement had placed
+it, and ended at the same ``Final placement area: 24339.02 (+3.29%)``.
+Global placement ignores padding that is set by master, and takes only
+its own ``-pad_left`` and ``-pad_right`` for every cell.
+
 Outcome
 -------
 
-Neither change goes into the flow. A box that follows the logic only
-moves the hot spot, and padding spaces the cells without lowering the
-pins a square micrometre. Thinning this logic needs either a lower
+None of the changes goes into the flow. A box that follows the logic
+only moves the hot spot, padding at legalization spaces the cells without
+lowering the pins a square micrometre, and global placement does not see
+padding by master. Thinning this logic needs either a lower
 density target for the whole band or fewer pins in the read trees
 themselves, and each of those has to be judged at global route and the
 router's first passes.
@@ -64,5 +74,5 @@ router's first passes.
 Not checked
 -----------
 
-Neither trial was routed, so their effect on the router is not known.
+No trial was routed, so their effect on the router is not known.
 The lower density target for the whole band was not tried.
