@@ -9,7 +9,7 @@ placement of route-8 holds 1,044 cells, among them 425 OA33x2, 122 AND4x1,
 entries for the register read and the lookups. Counted by cell centres
 in 5 um bins of route-8's placement, the window reaches 19.7 signal pins
 a square micrometre, and 582 of the 615 violations in the south band lie
-in bins of 14 or more. Three changes were tried
+in bins of 14 or more. Five changes were tried
 at placement, each on the route-8 build's inputs. None reached the
 tree or global route.
 
@@ -29,6 +29,15 @@ other cell of such a bin instead of one.
 Trial C gave the OA33x2, AO33x2, AND5x1 and AND4x1 masters four sites
 of padding each side with ``set_placement_padding -masters`` ahead of
 global placement, on four threads.
+
+Trials D and E left the masters alone and made the routability mode of
+global placement act harder. Its log for route-8 reads ``Total routability
+artificial inflation: 80.96 (+0.34%)`` and ``could not reach target``, so it
+barely inflated any cell. Trial D raised ``-routability_inflation_ratio_coef``
+to 5 and ``-routability_max_inflation_ratio`` to 4. Trial E set the flow's
+layer adjustments and gave ``-routability_use_grt``, so that the placer
+judges congestion by a global route. Both ran side by side on seven
+threads each.
 
 Results
 -------
@@ -60,13 +69,33 @@ it, and ended at the same ``Final placement area: 24339.02 (+3.29%)``.
 Global placement ignores padding that is set by master, and takes only
 its own ``-pad_left`` and ``-pad_right`` for every cell.
 
+Trial D inflated 2.80% of the cell area for routability, and global
+placement ended at ``Final placement area: 24937.60 (+5.83%)``. Counted on
+the globally placed databases of both runs, it gives:
+
+=================================  ===========  ===========
+Figure, global placement           route-8      Trial D
+=================================  ===========  ===========
+Bins at 14 pins a um2 or more      17           11
+Mean pins a um2, x 70-90, y 0-30   13.1         11.7
+Most pins a um2 in a bin           19.7         20.7
+=================================  ===========  ===========
+
+The window thins by a tenth, but its densest bin is now at x 80 to 85 um
+and y 15 to 20 um, and the bins west of the first box fill up to 19.3.
+
+Trial E stopped with a floating point exception after its routability
+iterations, before it wrote a database.
+
 Outcome
 -------
 
-None of the changes goes into the flow. A box that follows the logic
+None of the changes goes into the flow yet. A box that follows the logic
 only moves the hot spot, padding at legalization spaces the cells without
 lowering the pins a square micrometre, and global placement does not see
-padding by master. Thinning this logic needs either a lower
+padding by master. The stronger inflation of trial D is the only change
+that thins the window itself, and it is the candidate for the next layout,
+to be judged at global route and the router's first passes. Thinning this logic needs either a lower
 density target for the whole band or fewer pins in the read trees
 themselves, and each of those has to be judged at global route and the
 router's first passes.
@@ -74,5 +103,6 @@ router's first passes.
 Not checked
 -----------
 
-No trial was routed, so their effect on the router is not known.
+No trial was routed, so their effect on the router is not known, and
+trial D was not legalized or timed.
 The lower density target for the whole band was not tried.

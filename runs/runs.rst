@@ -85,7 +85,7 @@ bench-5      filler that ends at Ncb       n/a        n/a        n/a         n/a
 place-8      sparse box over south band    +7.56      0          not judged  3,920     n/a       24,297
 route-8      present RTL, ten passes       -153.00    -20,268    -2.59       0         598       n/a
 signoff-9    present RTL, timing ECO       -93.9      -3,652     -2.2        0         673       FAIL
-place-9      second box, wider padding     +10.58     0          not judged  n/a       n/a       24,442
+place-9      trials on the hot spot        +10.58     0          not judged  n/a       n/a       24,442
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
