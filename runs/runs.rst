@@ -86,6 +86,7 @@ place-8      sparse box over south band    +7.56      0          not judged  3,9
 route-8      present RTL, ten passes       -153.00    -20,268    -2.59       0         598       n/a
 signoff-9    present RTL, timing ECO       -93.9      -3,652     -2.2        0         673       FAIL
 place-9      trials on the hot spot        +10.58     0          not judged  n/a       n/a       24,442
+grt-14       inflated placement, global    -432.29    -51,058    -3.59       0         n/a       n/a
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -152,3 +153,5 @@ the timing ECO, with the markers of sign-off's routing check in the DRC
 column.
 place-9 gives the placement slack and the placement area of the trial
 with a second sparse box.
+grt-14 gives the slack at the end of global route for the placement with
+stronger routability inflation (trial D of place-9), with hold at SS.
