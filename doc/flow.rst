@@ -370,9 +370,9 @@ after its hold repair, and the make rule fails on any overflow. It takes
 the wires off every signal net and writes ``eco.odb``. ``flow/eco_route.tcl`` routes that database in detail
 from its guides with ``ECO_ROUTE_ITERATIONS`` (14, so fifteen passes) and
 the route stage's threads, fills the rows and writes ``final.odb``,
-``final.def`` and ``final.v``. Its tenth pass had left 670 violations,
-and each of the last five passes took about five minutes and removed
-about a tenth of what was left (run signoff-9).
+``final.def`` and ``final.v``. After the tenth pass only the workers
+over the crowded window have work, and each pass takes 20 to 30 minutes.
+Four such passes took the violations from 726 to 612 (run eco-3).
 
 A detailed route on top of the old wires, with only the changed nets
 taken off, stopped in its first pass with DRT-1231 at a pin of a cell that

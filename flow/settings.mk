@@ -137,8 +137,9 @@ export ECO_HOLD_MARGIN_PS = 10
 # The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
 # (signoff-6), so setup repair aims 20 ps above zero.
 export ECO_SETUP_MARGIN_PS = 20
-# The ECO's detailed router ended its tenth pass at 670 violations. Its last five passes took about
-# five minutes each and removed about a tenth each (signoff-9), so it runs fifteen.
+# The ECO's detailed router runs fifteen passes. After the tenth, only the workers over the crowded
+# window have work, and each pass takes 20 to 30 minutes. Four such passes took 726 violations to
+# 612 (eco-3).
 export ECO_ROUTE_ITERATIONS = 14
 # Each cluster of at most 16 test-enable pins on one scan_en net gets a buffer of its own.
 export SCAN_ENABLE_FANOUT = 16
