@@ -371,8 +371,8 @@ the wires off every signal net and writes ``eco.odb``. ``flow/eco_route.tcl`` ro
 from its guides with ``ECO_ROUTE_ITERATIONS`` (14, so fifteen passes) and
 the route stage's threads, fills the rows and writes ``final.odb``,
 ``final.def`` and ``final.v``. After the tenth pass only the workers
-over the crowded window have work, and each pass takes 20 to 30 minutes.
-Four such passes took the violations from 726 to 612 (run eco-3).
+over the crowded window have work, and each pass takes 20 to 70 minutes.
+Five such passes took the violations from 726 to 615 (run eco-3).
 
 A detailed route on top of the old wires, with only the changed nets
 taken off, stopped in its first pass with DRT-1231 at a pin of a cell that

@@ -138,8 +138,8 @@ export ECO_HOLD_MARGIN_PS = 10
 # (signoff-6), so setup repair aims 20 ps above zero.
 export ECO_SETUP_MARGIN_PS = 20
 # The ECO's detailed router runs fifteen passes. After the tenth, only the workers over the crowded
-# window have work, and each pass takes 20 to 30 minutes. Four such passes took 726 violations to
-# 612 (eco-3).
+# window have work, and each pass takes 20 to 70 minutes. Five such passes took 726 violations to
+# 615 (eco-3).
 export ECO_ROUTE_ITERATIONS = 14
 # Each cluster of at most 16 test-enable pins on one scan_en net gets a buffer of its own.
 export SCAN_ENABLE_FANOUT = 16

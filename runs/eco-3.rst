@@ -36,7 +36,7 @@ inserted 210 buffers. Setup repair ended at -116.45 ps as before. Hold
 repair inserted 213 buffers and ended at +10.01 ps. 3,897 nets changed,
 and the global route of every net ended without overflow.
 
-The detailed router's first fourteen passes left::
+The detailed router's fifteen passes left::
 
     [INFO DRT-0199]   Number of violations = 87569.
     [INFO DRT-0199]   Number of violations = 24544.
@@ -52,19 +52,21 @@ The detailed router's first fourteen passes left::
     [INFO DRT-0199]   Number of violations = 659.
     [INFO DRT-0199]   Number of violations = 625.
     [INFO DRT-0199]   Number of violations = 612.
+    [INFO DRT-0199]   Number of violations = 615.
 
 The tenth pass left 726, against 670 in signoff-9, with 376 more
 buffers to connect. The passes after the tenth took 20 to 30 minutes
 each rather than the five that the settings assumed, since only the
 workers over the crowded window still had work, on two or three
-threads. The fifteenth pass had run for more than 50 minutes at the time
-of this record, with half of its workers done and no violation removed.
+threads. The fifteenth took about 70 minutes and ended with three
+violations more than the fourteenth. The ECO wrote its final database
+at 00:16, 5 hours 51 minutes after the route began.
 
 Outcome
 -------
 
-The four passes after the tenth took the router from 726 to 612
-violations, about a sixth, in about two hours, and they do not clear the window over the
+The five passes after the tenth took the router from 726 to 615
+violations, about a sixth, in about three hours, and they do not clear the window over the
 partition read logic. With the strengthened gates and the split
 ``scan_en`` nets, the ECO's own design repair found 236 slew misses
 against 262, and the router's first pass had 87,569 violations against
@@ -76,5 +78,5 @@ Not checked
 Sign-off did not run on this layout within the session, so none of its
 figures is known: the clock slew of the strengthened gates, the slew of
 the split ``scan_en`` nets, hold at FF, routing markers, DRC and LVS all
-wait for it. The ECO's final database is written only when the
-fifteenth pass ends.
+wait for it. Sign-off was started on the final database at the end of
+the session.
