@@ -72,11 +72,48 @@ partition read logic. With the strengthened gates and the split
 against 262, and the router's first pass had 87,569 violations against
 83,994 in signoff-9.
 
+Partial sign-off
+----------------
+
+Sign-off started on the final database at 00:17 and had not finished at
+the end of the session. These checks had reported, against the pending
+rows of signoff-9::
+
+    fail slew/func/SS: 57 pins over; worst _141643_/B2 0.6537 ns (at most 0.32)
+    fail setup/func/SS: -0.13813 ns (at least 0), turbo_out.read_request[14]_reg/QN to arbiter.g_fetch[1].queue_bank[6]_reg/D; 166 of 65535 endpoints miss, by 3.577 ns in all
+    fail output_setup/func/SS: -0.015246 ns (at least 0), reset_sync.reset_reg/QN to dmp_ready; 2 of 723 endpoints miss
+    fail setup/shift/SS: -0.057227 ns (at least 0), cdc.held_address[2]_reg/QN to tables.core_rdata[24]_reg/D; 35 of 65535 endpoints miss
+    fail pending/hold/func/FF: nothing fails under the pending row rdm:slack:hold/func/FF: remove the row
+    fail shorts: 39 shorts: VDD to _033496_ to _034621_ to _041319_, ...
+    fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (76.52, 28.60) in rdm, ...
+
+=======================  ====================  ====================
+Check                    signoff-9             eco-3, partial
+=======================  ====================  ====================
+setup, func, SS          -93.9 ps on 158       -138.1 ps on 166
+                         (TNS -3.65 ns)        (TNS -3.58 ns)
+setup, shift, SS         -39.4 ps on 16        -57.2 ps on 35
+output setup, func, SS   -13.6 ps on 2         -15.2 ps on 2
+hold, FF                 -2.2 ps on 4          met
+slew at SS               267 pins, 639.3 ps    57 pins, 653.7 ps
+slew at TT / FF          253 / 268 pins        42 / 44 pins
+DRC                      4 rules, 24           4 rules, 29 (M2.S.6 9,
+                                               M3.S.6 12, M4.S.2 6,
+                                               M5.S.2 2)
+LVS shorts               25, one on VDD        39, one on VDD
+=======================  ====================  ====================
+
+Slew misses fell from 267 to 57 pins at SS, and hold at FF is met,
+which is what the ``scan_en`` split and the larger hold margin were for.
+The two worst slew pins that the log names are not test-enable pins.
+Setup, DRC and LVS are worse. The DRC markers that the log names lie at
+x 76 to 84 um and y 8 to 29 um, in the router's crowded window. Where the
+setup and LVS misses lie was not read.
+
 Not checked
 -----------
 
-Sign-off did not run on this layout within the session, so none of its
-figures is known: the clock slew of the strengthened gates, the slew of
-the split ``scan_en`` nets, hold at FF, routing markers, DRC and LVS all
-wait for it. Sign-off was started on the final database at the end of
-the session.
+The clock checks, the routing check and the IR check had not reported
+when the session ended, so the clock slew of the strengthened gates is
+not known. The worst slew pins (``_141643_/B2``, ``_147069_/B1``) were
+not traced. Sign-off's verdict and its full report were not read.
