@@ -184,7 +184,7 @@ route: $(F)/routed.odb
 
 # Timing ECO on the extracted routed design
 $(F)/inputs/eco.sha: $(F)/inputs/route.sha FORCE
-	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(SCAN_ENABLE_FANOUT) $(SCAN_ENABLE_BUFFER) $(CLOCK_GATE_SLEW_PS) $(CLOCK_GATE_STRONG) $(SLEW_MARGIN_PCT) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ECO_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
+	$(call record,$(F)/inputs/route.sha flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/trunk_guides.tcl,$(ECO_ROUNDS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(DETAIL_PAD_SITES) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(FILL_CELLS))
 
 # With ECO_ROUNDS at 0 the ECO writes the routed database as the final one.
 $(F)/final.odb: $(F)/inputs/eco.sha $(F)/routed.odb

@@ -337,23 +337,9 @@ Timing ECO
 ``make eco`` first extracts ``routed.odb`` into ``routed.spef`` with
 ``flow/extract.tcl`` in a session of its own. ``flow/eco.tcl`` then reads
 the routed database with that SPEF at both corners. It removes the fill,
-locks every placed cell, and makes two changes of its own before the
-repairs. A clock gate whose sinks see more than ``CLOCK_GATE_SLEW_PS``
-(65 ps) of slew at SS becomes the kit's strongest gate,
-``CLOCK_GATE_STRONG`` (ICGx8DC). Sign-off reads clock slew at TT only,
-where the limit is 60 ps, and the gate that reached 73.1 ps there read
-85.1 ps at SS in the ECO's timer (run signoff-9). Every ``scan_en`` net
-with more than ``SCAN_ENABLE_FANOUT`` (16) test-enable pins is then split
-into clusters of nearby pins, halved across the longer side until each
-fits, and each cluster gets a ``SCAN_ENABLE_BUFFER`` (BUFx4f) at its
-centre. Design repair had built that tree from large buffers with up to 77
-pins each, and one such net, which passed the ECO on its placement
-estimate, reached 639 ps of slew once routed through the crowded window
-(run signoff-9). The stage then repairs slew and capacitance, setup with a
+locks every placed cell, and repairs slew and capacitance, setup with a
 margin of ``ECO_SETUP_MARGIN_PS`` (20 ps), and then hold with a margin of
-``ECO_HOLD_MARGIN_PS`` (10 ps). The ECO read hold at +5.0 ps where
-sign-off read -2.2 ps at FF after the ECO's route (run signoff-9), hence
-the larger hold margin. Every net is first estimated from
+``ECO_HOLD_MARGIN_PS`` (5 ps). Every net is first estimated from
 placement and then given its extracted parasitics, so that a net which
 the repairs create or change is timed on its estimate. Without the
 estimate such a net had no wire at all: a buffer that split a long
@@ -368,11 +354,8 @@ Legalization moves only the new cells and those that the repair resized.
 The stage then routes every net globally again, as global route does
 after its hold repair, and the make rule fails on any overflow. It takes
 the wires off every signal net and writes ``eco.odb``. ``flow/eco_route.tcl`` routes that database in detail
-from its guides with ``ECO_ROUTE_ITERATIONS`` (14, so fifteen passes) and
-the route stage's threads, fills the rows and writes ``final.odb``,
-``final.def`` and ``final.v``. After the tenth pass only the workers
-over the crowded window have work, and each pass takes 20 to 70 minutes.
-Five such passes took the violations from 726 to 615 (run eco-3).
+from its guides, with the route stage's passes and threads, fills the rows
+and writes ``final.odb``, ``final.def`` and ``final.v``.
 
 A detailed route on top of the old wires, with only the changed nets
 taken off, stopped in its first pass with DRT-1231 at a pin of a cell that

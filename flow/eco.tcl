@@ -11,32 +11,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# Split a list of {pin x y} in halves across its longer side until no part exceeds the limit
-proc split_cluster {pins limit} {
-    if {[llength $pins] <= $limit} {
-        return [list $pins]
-    }
-    set xs [lsort -real [lmap pin $pins {lindex $pin 1}]]
-    set ys [lsort -real [lmap pin $pins {lindex $pin 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                [split_cluster [lrange $sorted $half end] $limit]]
-}
-
-# Estimate every net from placement, then read the routed wires over the estimates
-proc read_routed_parasitics {out} {
-    estimate_parasitics -placement
-    read_spef -corner slow $out/routed.spef
-    read_spef -corner fast $out/routed.spef
-    # Read the constraints again on the extracted clock
-    # The port budgets count from the mean clock arrival, which sign-off takes from the extracted
-    # tree. Read before the SPEF, the budgets counted from a tree without wire.
-    read_sdc $::env(SDC_FILE)
-}
 
 # Repair on the extracted routed design
 # With ECO_ROUNDS at 0 the routed database is written out as it is. Otherwise the repaired design
@@ -54,7 +28,13 @@ if {$::env(ECO_ROUNDS) > 0} {
     # extracts it, and the margins cover the rest. Without the estimate such a net had no wire at
     # all, and a buffer that split a long test-enable net passed here at 508 ps of slew that
     # sign-off then found (signoff-6).
-    read_routed_parasitics $out
+    estimate_parasitics -placement
+    read_spef -corner slow $out/routed.spef
+    read_spef -corner fast $out/routed.spef
+    # Read the constraints again on the extracted clock
+    # The port budgets count from the mean clock arrival, which sign-off takes from the extracted
+    # tree. Read before the SPEF, the budgets counted from a tree without wire.
+    read_sdc $::env(SDC_FILE)
 
     # Report the routed timing
     puts "eco: routed timing"
@@ -82,67 +62,6 @@ if {$::env(ECO_ROUNDS) > 0} {
             lappend locked $inst [[$inst getMaster] getName]
         }
     }
-
-    # Strengthen the clock gates with slow sinks
-    # Sign-off reads clock slew at TT, and this timer has SS and FF, so the gates are held to a
-    # figure at SS. The worst gate read 85.1 ps here and 73.1 ps at TT in sign-off (signoff-9).
-    set strengthened 0
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set slew 0
-        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-            set slew [expr {max($slew, [get_property $pin slew_max])}]
-        }
-        if {$slew > $::env(CLOCK_GATE_SLEW_PS)} {
-            puts "eco: [$inst getName] drives [expr {[$net getITermCount] - 1}] sinks at [format %.1f $slew] ps"
-            $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG)]
-            incr strengthened
-        }
-    }
-    puts "eco: $strengthened clock gates strengthened"
-    # Read the parasitics again
-    # A new master leaves the estimator inconsistent, and the next repair stopped (EST-0104).
-    if {$strengthened > 0} {
-        read_routed_parasitics $out
-    }
-
-    # Split the scan_en nets into clusters
-    # Design repair builds the scan_en tree from large buffers that drive up to 77 test-enable pins
-    # each. One such net passed here on its placement estimate, and routed through the crowded
-    # window it reached 639 ps of slew at sign-off (signoff-9). A buffer for each cluster of nearby
-    # pins keeps every net short, so that its estimate holds.
-    set scan_pins [dict create]
-    set scan_net [dict create]
-    foreach pin [get_pins -hierarchical */SE] {
-        set net [get_nets -of_objects $pin]
-        set name [get_full_name $net]
-        dict set scan_net $name $net
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        dict lappend scan_pins $name [list $pin \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    }
-    set split 0
-    dict for {name points} $scan_pins {
-        if {[llength $points] <= $::env(SCAN_ENABLE_FANOUT)} {
-            continue
-        }
-        foreach cluster [split_cluster $points $::env(SCAN_ENABLE_FANOUT)] {
-            set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
-            insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -net [dict get $scan_net $name] \
-                -load_pins [lmap point $cluster {lindex $point 0}] -location [list $x $y] \
-                -buffer_name scan_split -net_name scan_split_net
-            incr split
-        }
-    }
-    puts "eco: $split scan_en buffers over [dict size $scan_pins] nets"
 
     # Repair slew and capacitance, setup, then hold, on the extracted wires
     # Hold comes last, since setup repair speeds up short paths too. Run the other way round, it

@@ -22,7 +22,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # already holds the V9 via that flow/route.tcl gives the kit.
 step "detailed route"
 detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
 # Fill the rows
 step "fill"

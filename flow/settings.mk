@@ -131,24 +131,10 @@ export FILL_CELLS        = DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_R DECAPx10_AS
 # detail again. Its detailed router needs about 44 GB, as the route stage's does, so nothing else
 # can run beside it (eco-2).
 export ECO_ROUNDS        = 1
-# The ECO's timer read +5.0 ps of hold where sign-off read -2.2 ps at FF after the ECO's route
-# (signoff-9), so hold repair aims 10 ps above zero.
-export ECO_HOLD_MARGIN_PS = 10
+export ECO_HOLD_MARGIN_PS = 5
 # The ECO's timer read -25.8 ps of setup where sign-off read -51.4 ps after the ECO's route
 # (signoff-6), so setup repair aims 20 ps above zero.
 export ECO_SETUP_MARGIN_PS = 20
-# The ECO's detailed router runs fifteen passes. After the tenth, only the workers over the crowded
-# window have work, and each pass takes 20 to 70 minutes. Five such passes took 726 violations to
-# 615 (eco-3).
-export ECO_ROUTE_ITERATIONS = 14
-# Each cluster of at most 16 test-enable pins on one scan_en net gets a buffer of its own.
-export SCAN_ENABLE_FANOUT = 16
-export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
-# A clock gate whose sinks see more than 65 ps of slew at SS takes the strongest gate. Sign-off
-# allows 60 ps at TT, and the gate that reached 73.1 ps at TT read 85.1 ps at SS in the ECO's
-# timer (signoff-9).
-export CLOCK_GATE_SLEW_PS = 65
-export CLOCK_GATE_STRONG  = ICGx8DC_ASAP7_75t_SL
 
 # IR drop
 export SOFT_BANK_MW      = 3.0
