@@ -88,6 +88,7 @@ signoff-9    present RTL, timing ECO       -93.9      -3,652     -2.2        0  
 place-9      trials on the hot spot        +10.58     0          not judged  n/a       n/a       24,442
 grt-14       inflated placement, global    -432.29    -51,058    -3.59       0         n/a       n/a
 eco-3        ECO, strong gates, scan_en    -116.45    n/a        10.01       0         615       not signed off
+bench-6      row bases of 128 and above    n/a        n/a        n/a         n/a       n/a       fail, then pass
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -157,4 +158,6 @@ with a second sparse box.
 grt-14 gives the slack at the end of global route for the placement with
 stronger routability inflation (trial D of place-9), with hold at SS.
 eco-3 gives the ECO timer's setup and hold after its repairs, and the
-router's violations after its fifteen passes.
+router's violations after its fifteen passes. Its ECO is not in the flow.
+bench-6 gives the ``partition`` run's verdict on a block whose row base
+is 130, with the top bit of the partition select cut and without.

@@ -789,6 +789,7 @@ def case_partition(case):
     turbo_walk_corners(case)
     slots_full(case)
     narrow_turbo(case)
+    upper_rows_beside_held_block(case)
 
 
 def turbo_walk_corners(case):
@@ -874,6 +875,35 @@ def narrow_turbo(case):
         case.run(case.make_block(0, index), signal_done=done if last else None)
     case.wait("ahb", done)
     case.finish()
+
+
+def upper_rows_beside_held_block(case):
+    """A block on rows 130 to 136 of a bank drains while a block on rows 0 to 63 is held"""
+    # Turbo K 40 on rows 0 to 63 of bank 2, and a short LDPC block on rows 130 to 136
+    case.set_layout(0, 0, turbo(case, 40, banks=1), [(2, 0)])
+    layout, entries = small_ldpc(case, 2, 130)
+    case.set_layout(0, 1, layout, entries)
+    case.set_descriptor(0, 0, case.descriptor(0, rv=0, e=300))
+    case.set_descriptor(0, 1, case.descriptor(1, rv=1, e=26))
+    armed = case.event()
+    ldpc_left = case.event()
+    turbo_left = case.event()
+    case.arm(0, 2)
+    case.signal("ahb", armed)
+
+    # Hold the turbo decoder until the LDPC block has left. Only bit 7 of the
+    # row base keeps the two ranges apart. Without it the LDPC block would
+    # wait for the held one, and the run would stall.
+    held = case.make_block(0, 0)
+    upper = case.make_block(0, 1)
+    case.send(held, hold=armed)
+    case.send(upper)
+    case.wait("turbo", ldpc_left)
+    case.expect(held, signal_after=(len(held.output) - 1, turbo_left))
+    case.expect(upper, signal_after=(len(upper.output) - 1, ldpc_left))
+    case.wait("ahb", turbo_left)
+    case.wait("ahb", ldpc_left)
+    case.finish((0,))
 
 
 def case_arming(case):
