@@ -114,6 +114,18 @@ Setup, DRC and LVS are worse. The DRC markers that the log names lie at
 x 76 to 84 um and y 8 to 29 um, in the router's crowded window. Where the
 setup and LVS misses lie was not read.
 
+A full sign-off of the same layout, from a clean build of commit
+``83de7b4`` on other machines, failed as well on three items that
+signoff-9 does not have::
+
+    rdm:drc:rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (76.52, 28.60) in rdm, (76.52, 28.59) in rdm
+    rdm:routing:rules/Metal_Spacing/M5: 1 ... _033272_ and net17232 at 76.524 28.596 um
+    rdm:routing:rules/Short/M6: 1 ... _034252_ and _034275_ at 78.464 14.608 um
+
+Since this layout is worse than signoff-9 on setup, DRC and LVS, the
+flow keeps the ECO of signoff-9, and the settings of this run are not in
+it.
+
 Not checked
 -----------
 
