@@ -158,6 +158,14 @@ bank and a row base. The word is stored at physical row
 block's descriptor. Software must keep every used row inside the bank (no
 wrap) and map the logical banks of one layout to different physical banks.
 
+The scoreboard reads the eight partition entries of the block's layout and
+parity once, at acceptance, and keeps a copy in the block's scoreboard
+entry. The combiner's and the formatters' requests carry the number of that
+entry and are remapped from the copy. The copy equals the table for as long
+as the block is in flight, since the tables of an armed parity take no
+writes. Only acceptance and the register read decode the whole table, which
+keeps its 1,536 bits off the remap paths.
+
 The mapping serves both bank counts. At twelve banks a full LDPC layout uses
 ``banks`` 7, ``rows`` 227 and no tail, and a full turbo layout ``banks`` 5,
 ``rows`` 244. At eleven banks LDPC uses ``banks`` 6, ``rows`` 256 and a tail
@@ -714,7 +722,8 @@ Formatter queue (core to ``rdm_ldpc_out`` or ``rdm_turbo_out``)
   first. The formatter takes the block when it starts it.
 
 Read and clear (formatter to ``rdm_arbiter``)
-  ``read_valid``/``read_ready`` with ``read``. The arbiter reads the word
+  ``read_valid``/``read_ready`` with ``read``, which names the block's
+  scoreboard entry, logical bank and row. The arbiter reads the word
   and writes zero to it in a later cycle. Data returns in request order with
   a one-cycle ``read_data_valid``, at least two cycles after the handshake,
   without back-pressure. A formatter has at most eight reads outstanding and

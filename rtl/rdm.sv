@@ -200,8 +200,8 @@ module rdm #(
   );
 
   // Combiner to bank arbiter
-  logic         remap_parity;
-  logic [2:0]   remap_layout;
+  logic         remap_valid;
+  logic [2:0]   remap_slot;
   logic [2:0]   remap_bank;
   logic [7:0]   remap_row;
   logic [3:0]   remap_physical_bank;
@@ -224,8 +224,8 @@ module rdm #(
     .request_valid        (request_valid),
     .request_ready        (request_ready),
     .request              (request),
-    .remap_parity         (remap_parity),
-    .remap_layout         (remap_layout),
+    .remap_valid          (remap_valid),
+    .remap_slot           (remap_slot),
     .remap_bank           (remap_bank),
     .remap_row            (remap_row),
     .remap_physical_bank  (remap_physical_bank),
@@ -263,8 +263,8 @@ module rdm #(
     .reset                (reset),
     .test_enable          (scan_en),
     .partition            (partition),
-    .remap_parity         (remap_parity),
-    .remap_layout         (remap_layout),
+    .remap_valid          (remap_valid),
+    .remap_slot           (remap_slot),
     .remap_bank           (remap_bank),
     .remap_row            (remap_row),
     .remap_physical_bank  (remap_physical_bank),

@@ -14,8 +14,8 @@ module rdm_arbiter
   input  logic [127:0][11:0]         partition,
 
   // Remap for the combiner
-  input  logic                       remap_parity,
-  input  logic [2:0]                 remap_layout,
+  input  logic                       remap_valid,
+  input  logic [2:0]                 remap_slot,
   input  logic [2:0]                 remap_bank,
   input  logic [7:0]                 remap_row,
   output logic [3:0]                 remap_physical_bank,
@@ -78,10 +78,31 @@ module rdm_arbiter
     return result;
   endfunction
 
+  // Read a block's partition entry from its scoreboard slot. The slot holds
+  // the entries that acceptance read, and they equal the table's for as
+  // long as the block is in flight, since the table of an armed parity
+  // takes no writes.
+  logic [SLOTS-1:0][7:0][3:0] slot_bank;
+  logic [SLOTS-1:0][7:0][7:0] slot_base;
+
+  function automatic logic [11:0] slot_partition(input logic [SLOTS-1:0][7:0][7:0] bases,
+                                                 input logic [SLOTS-1:0][7:0][3:0] banks,
+                                                 input logic [2:0] slot, input logic [2:0] bank);
+    logic [11:0] result;
+
+    result = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        result = result | ({bases[s][j], banks[s][j]} & {12{{slot, bank} == {3'(s), 3'(j)}}});
+      end
+    end
+    return result;
+  endfunction
+
   // Remap the combiner request
   logic [11:0] combiner_entry;
 
-  assign combiner_entry = partition_entry(partition, {remap_parity, remap_layout, remap_bank});
+  assign combiner_entry = slot_partition(slot_base, slot_bank, remap_slot, remap_bank);
   assign remap_physical_bank = combiner_entry[3:0];
   assign remap_physical_row = combiner_entry[11:4] + remap_row;
 
@@ -118,7 +139,7 @@ module rdm_arbiter
     read_t request;
 
     assign request = read[f];
-    assign entry = partition_entry(partition, {request.parity, request.layout, request.bank});
+    assign entry = slot_partition(slot_base, slot_bank, request.slot, request.bank);
     assign read_ready[f] = (queue_count != 2'd2) && !reset;
     assign push = read_valid[f] && read_ready[f];
     assign pop = fetch_win[f];
@@ -308,7 +329,6 @@ module rdm_arbiter
   logic [SLOTS-1:0]                slot_valid;
   block_t [SLOTS-1:0]              slot_block;
   logic [SLOTS-1:0][7:0]           slot_used;
-  logic [SLOTS-1:0][7:0][3:0]      slot_bank;
   logic [SLOTS-1:0][7:0][7:0]      slot_first;
   logic [SLOTS-1:0][7:0][7:0]      slot_last;
 
@@ -393,6 +413,7 @@ module rdm_arbiter
   // Look up the block's partition and interleaved size
   logic [11:0]     interleaved_words;
   logic [7:0][3:0] setup_bank;
+  logic [7:0][7:0] setup_base;
   logic [7:0][8:0] setup_first;
 
   always_ff @(posedge clk) begin
@@ -403,6 +424,7 @@ module rdm_arbiter
 
         entry = partition_entry(partition, {accept_block.parity, accept_block.descriptor.layout, 3'(j)});
         setup_bank[j] <= entry[3:0];
+        setup_base[j] <= entry[11:4];
         setup_first[j] <= {1'b0, entry[11:4]} + {1'b0, accept_block.descriptor.start_row};
       end
     end
@@ -513,6 +535,20 @@ module rdm_arbiter
     assign free_slot[f] = leave_wait[f] ? leave_wait_slot[f] : leave_slot[f];
   end
 
+  // Check that every remap reads a slot in use
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      if (remap_valid) begin
+        assert (slot_valid[remap_slot]);
+      end
+      for (int f = 0; f < 2; f++) begin
+        if (read_valid[f] && read_ready[f]) begin
+          assert (slot_valid[read[f].slot]);
+        end
+      end
+    end
+  end
+
   // Track slot use
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -535,6 +571,7 @@ module rdm_arbiter
     block_t          store_block;
     logic [7:0]      store_used;
     logic [7:0][3:0] store_bank;
+    logic [7:0][7:0] store_base;
     logic [7:0][7:0] store_first;
     logic [7:0][7:0] store_last;
 
@@ -551,6 +588,7 @@ module rdm_arbiter
       store_block <= accept_block;
       store_used <= new_used;
       store_bank <= new_bank;
+      store_base <= setup_base;
       store_first <= new_first;
       store_last <= new_last;
     end
@@ -558,6 +596,7 @@ module rdm_arbiter
     assign slot_block[slot] = store_block;
     assign slot_used[slot] = store_used;
     assign slot_bank[slot] = store_bank;
+    assign slot_base[slot] = store_base;
     assign slot_first[slot] = store_first;
     assign slot_last[slot] = store_last;
   end

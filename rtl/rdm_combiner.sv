@@ -12,8 +12,8 @@ module rdm_combiner
   input  request_t     request,
 
   // Remap in the arbiter
-  output logic         remap_parity,
-  output logic [2:0]   remap_layout,
+  output logic         remap_valid,
+  output logic [2:0]   remap_slot,
   output logic [2:0]   remap_bank,
   output logic [7:0]   remap_row,
   input  logic [3:0]   remap_physical_bank,
@@ -106,8 +106,8 @@ module rdm_combiner
   end
 
   // Remap to a physical bank and row
-  assign remap_parity = accept_request.parity;
-  assign remap_layout = accept_request.layout;
+  assign remap_valid = accept_valid;
+  assign remap_slot = accept_request.slot;
   assign remap_bank = accept_request.bank;
   assign remap_row = accept_request.row;
 

@@ -78,8 +78,6 @@ module rdm_ldpc_out
   logic         busy;
   logic [2:0]   slot;
   logic [7:0]   tag;
-  logic         parity;
-  logic [2:0]   layout_index;
   logic         with_prior;
   logic         with_save;
   logic [8:0]   lift_size;
@@ -272,8 +270,6 @@ module rdm_ldpc_out
   always_ff @(posedge context_clock) begin
     slot <= block_slot;
     tag <= {block.parity, block.index};
-    parity <= block.parity;
-    layout_index <= block.descriptor.layout;
     with_prior <= block.descriptor.prior;
     with_save <= block.descriptor.save;
     lift_size <= block.layout.zc;
@@ -337,8 +333,7 @@ module rdm_ldpc_out
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      read_request.parity <= parity;
-      read_request.layout <= layout_index;
+      read_request.slot <= slot;
       read_request.bank <= read_tail ? bank_count : read_bank;
       read_request.row <= start_row + read_row[7:0];
     end

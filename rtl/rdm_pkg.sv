@@ -59,8 +59,7 @@ package rdm_pkg;
 
   // Read-and-clear request from a formatter
   typedef struct packed {
-    logic         parity;
-    logic [2:0]   layout;
+    logic [2:0]   slot;           // scoreboard entry of the block
     logic [2:0]   bank;           // logical bank
     logic [7:0]   row;            // start_row + logical row
   } read_t;

@@ -127,8 +127,6 @@ module rdm_turbo_out
   setup_t       setup_state;
   logic [2:0]   slot;
   logic [7:0]   tag;
-  logic         parity;
-  logic [2:0]   layout_index;
   logic         with_prior;
   logic         with_save;
   logic [12:0]  block_size;
@@ -309,8 +307,6 @@ module rdm_turbo_out
     if (block_ready) begin
       slot <= block_slot;
       tag <= {block.parity, block.index};
-      parity <= block.parity;
-      layout_index <= block.descriptor.layout;
       with_prior <= block.descriptor.prior;
       with_save <= block.descriptor.save;
       block_size <= block.layout.k;
@@ -485,8 +481,7 @@ module rdm_turbo_out
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      read_request.parity <= parity;
-      read_request.layout <= layout_index;
+      read_request.slot <= slot;
       read_request.bank <= cursor_tail ? bank_count : cursor.bank;
       read_request.row <= cursor_tail ? cursor.word[7:0] + tail_offset : cursor.row[7:0] + start_row;
     end
