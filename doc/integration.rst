@@ -354,9 +354,12 @@ every port in shift   all                      all         either     3,000 ps
 (run signoff-3).
 
 Sign-off times both modes at SS, TT and FF on parasitics extracted from the
-layout. The figures below are those of the latest layout, run signoff-9, which
-was built from the present RTL through the timing ECO. Each miss stands
-with its figure in ``signoff/pending``.
+layout. The figures below are those of the latest layout with a sign-off,
+run signoff-9, which was built through the timing ECO from the RTL of
+commit dec88e7, before the arbiter took its remap from the scoreboard's
+copy of the partition entries, with the flow of commit b99d2a1. The RTL
+at the head has no finished layout and no sign-off yet. Each miss
+stands with its figure in ``signoff/pending``.
 
 ===================================  ===================================  =========
 Figure                               Value                                Run

@@ -763,9 +763,9 @@ Size
 
 The requirement asks for about 50,000 standard cells and 14 SRAM macros as
 placed. The design has the 14 macros but misses the cell count. It
-synthesizes to about 100,000 standard cells with ``SOFT_BANKS`` 12 (100,026
-in run signoff-9), twice the requirement. Sign-off's size check counts
-90,184 of them, with buffers and ties aside, and allows 1.5 times the
+synthesizes to about 100,000 standard cells with ``SOFT_BANKS`` 12 (98,240
+in run route-9), twice the requirement. Sign-off's size check counts
+88,988 of them, with buffers and ties aside, and allows 1.5 times the
 required 50,000 cells, so it fails, and the miss stands open in
 ``signoff/pending``.
 
