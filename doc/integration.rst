@@ -55,10 +55,10 @@ the block at its edges and through the bumps on its M7 straps.
 Figure                                       Value                  Run
 ===========================================  =====================  =========
 Die size                                     217.296 x 345.6 um     views-2
-Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-9
+Die area (goal at most 75,500 um2)           75,097.5 um2           signoff-10
 Signal pins in ``rdm.lef``                   1,311                  views-2
 Layers obstructed in ``rdm.lef``             M1 to M7               views-2
-Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-9
+Shapes on M8, M9, V7 or V8 in the GDS        none                   signoff-10
 ===========================================  =====================  =========
 
 Pins by neighbour
@@ -134,11 +134,11 @@ the chip's budget must leave room for the block's figure below.
 ==================================================  =========================  =========
 Figure                                              Value                      Run
 ==================================================  =========================  =========
-M6 and M7 strap share                               23.8% and 23.9%            signoff-9
+M6 and M7 strap share                               23.8% and 23.9%            signoff-10
 M7 straps in ``rdm.lef``                            41 VDD, 42 VSS             views-2
-Power on the workload, TT, 0.7 V (estimate)         112.5 mW                   signoff-9
-Static drop with the 36 um lattice (estimate)       VDD 2.56% (18.0 mV),       signoff-9
-                                                    VSS 2.69% (18.8 mV)
+Power on the workload, TT, 0.7 V (estimate)         111.4 mW                   signoff-10
+Static drop with the 36 um lattice (estimate)       VDD 2.54% (17.8 mV),       signoff-10
+                                                    VSS 2.68% (18.8 mV)
 Static drop fed at the strap ends only, at          VDD 9.61% (67.25 mV),      ir-2
 placement                                           VSS 9.26% (64.80 mV)
 ==================================================  =========================  =========
@@ -178,23 +178,23 @@ delay of at most 350 ps, which the block does not yet meet.
 ===================================  ===================  =============  =============  =========
 Figure                               SS                   TT             FF             Run
 ===================================  ===================  =============  =============  =========
-``clk`` insertion delay              363.4 ps             not measured   not measured   signoff-9
-``clk`` mean arrival                 323.2 ps             not measured   not measured   signoff-9
-``clk`` earliest sink                261.5 ps             not measured   not measured   signoff-9
-``clk`` mean arrival at the port     298.9 ps             248.4 ps       222.8 ps       signoff-9
+``clk`` insertion delay              383.7 ps             not measured   not measured   signoff-10
+``clk`` mean arrival                 333.5 ps             not measured   not measured   signoff-10
+``clk`` earliest sink                276.2 ps             not measured   not measured   signoff-10
+``clk`` mean arrival at the port     308.8 ps             258.2 ps       232.5 ps       signoff-10
 registers
-Port skew at the port registers,     46.5 ps              40.4 ps        37.8 ps        signoff-9
+Port skew at the port registers,     48.8 ps              42.8 ps        40.0 ps        signoff-10
 sign-off's bound 47.2 ps
-Clock slew, bound 60 ps              not measured         73.1 ps        not measured   signoff-9
-``hclk`` insertion delay             95.7 ps              not measured   not measured   signoff-9
-``hclk`` mean arrival at the port    84.7 ps              62.4 ps        50.7 ps        signoff-9
+Clock slew, bound 60 ps              not measured         82.7 ps        not measured   signoff-10
+``hclk`` insertion delay             172.1 ps             not measured   not measured   signoff-10
+``hclk`` mean arrival at the port    140.1 ps             105.7 ps       88.4 ps        signoff-10
 registers
 ===================================  ===================  =============  =============  =========
 
 The insertion delays, mean and earliest arrivals are from
 ``scripts/check_clock_tree.py`` on the extracted routed design at SS with
-the 5% late derate, over 30,110 ``clk`` and 132 ``hclk`` sinks. The means
-at the port registers and the port skew are sign-off's, over the 3,231
+the 5% late derate, over 30,636 ``clk`` and 132 ``hclk`` sinks. The means
+at the port registers and the port skew are sign-off's, over the 3,225
 ``clk`` and 114 ``hclk`` port registers in each corner. Sign-off measures
 the clock slew at TT only. No run has measured
 the insertion delay at TT or FF, so take those arrivals from the hand-off
@@ -315,11 +315,11 @@ capture mode at speed is constrained.
 ===================================================  =========================  =========
 Figure                                               Value                      Run
 ===================================================  =========================  =========
-Scan shift simulation of the final netlist           46 chains pass             signoff-9
-Shift setup at SS                                    -39.4 ps on 16             signoff-9
-                                                     endpoints
-Shift hold at FF                                     -2.2 ps on 4               signoff-9
-                                                     endpoints
+Scan shift simulation of the final netlist           46 chains pass             signoff-10
+Shift setup at SS                                    -3.6 ps on 1               signoff-10
+                                                     endpoint
+Shift hold at FF                                     -4.7 ps on 1               signoff-10
+                                                     endpoint
 ===================================================  =========================  =========
 
 Timing
@@ -354,22 +354,19 @@ every port in shift   all                      all         either     3,000 ps
 (run signoff-3).
 
 Sign-off times both modes at SS, TT and FF on parasitics extracted from the
-layout. The figures below are those of the latest layout with a sign-off,
-run signoff-9, which was built through the timing ECO from the RTL of
-commit dec88e7, before the arbiter took its remap from the scoreboard's
-copy of the partition entries, with the flow of commit b99d2a1. The RTL
-at the head has no finished layout and no sign-off yet. Each miss
+layout. The figures below are those of the latest layout, run signoff-10,
+which was built through the timing ECO from the present RTL. Each miss
 stands with its figure in ``signoff/pending``.
 
 ===================================  ===================================  =========
 Figure                               Value                                Run
 ===================================  ===================================  =========
-Setup, func, SS                      -93.9 ps on 158 endpoints            signoff-9
-Output setup, func, SS               -13.6 ps on 2 of 723 outputs         signoff-9
-Setup, func, TT and FF               +49.5 and +102.0 ps                  signoff-9
-Hold, func, SS, TT and FF            +21.7, +9.0 and -2.2 ps              signoff-9
-Output hold, func, FF                +27.2 ps                             signoff-9
-Sign-off verdict                     FAIL                                 signoff-9
+Setup, func, SS                      -87.9 ps on 371 endpoints            signoff-10
+Output setup, func, SS               -11.6 ps on 1 of 723 outputs         signoff-10
+Setup, func, TT and FF               +53.9 and +103.4 ps                  signoff-10
+Hold, func, SS, TT and FF            +22.6, +7.9 and -4.7 ps              signoff-10
+Output hold, func, FF                +40.9 ps                             signoff-10
+Sign-off verdict                     OPEN                                 signoff-10
 ===================================  ===================================  =========
 
 SRAM figures

@@ -120,7 +120,14 @@ without overflow, and took the wires off every signal net for the second
 detailed route. In route-8 the same ECO read -179.33 ps and -23.93 ps on
 the routed wires and reached -116.45 ps after setup repair.
 
+The second detailed route ended without a violation as well, and
+signoff-10 gives the sign-off of the final database.
+
 Not checked
 -----------
 
-This record is written as the run goes on.
+The pin counts are of cell centres, so a cell that straddles two bins
+counts in one. Global placement was not run with the remap change alone
+against a copy of the old RTL in the same build, so the share of the
+thinning that comes from the change, rather than from the 1,786 fewer
+cells, was not measured.

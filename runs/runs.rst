@@ -89,7 +89,8 @@ place-9      trials on the hot spot        +10.58     0          not judged  n/a
 grt-14       inflated placement, global    -432.29    -51,058    -3.59       0         n/a       n/a
 eco-3        ECO, strong gates, scan_en    -116.45    n/a        10.01       0         615       not signed off
 bench-6      row bases of 128 and above    n/a        n/a        n/a         n/a       n/a       fail, then pass
-route-9      arbiter remap, placement      +12.50     0          not judged  n/a       n/a       36,818
+route-9      arbiter remap, ten passes     -100.30    -21,705    2.96        0         0         38,448
+signoff-10   remap layout, timing ECO      -87.9      -11,970    -4.7        0         0         OPEN
 ===========  ============================  =========  =========  ==========  ========  ========  ===============
 
 Records: ``bench-1.rst``, ``bench-2.rst``, ``place-1.rst``, ``place-2.rst``
@@ -162,5 +163,8 @@ eco-3 gives the ECO timer's setup and hold after its repairs, and the
 router's violations after its fifteen passes. Its ECO is not in the flow.
 bench-6 gives the ``partition`` run's verdict on a block whose row base
 is 130, with the top bit of the partition select cut and without.
-route-9 gives the slack after placement and the design area of the
-present RTL, whose layout had not gone further when the row was written.
+route-9 gives the slack at the end of global route and the router's
+violations after ten passes, for the present RTL.
+signoff-10 gives sign-off's extracted figures of the route-9 layout after
+the timing ECO, with the markers of sign-off's routing check in the DRC
+column.
