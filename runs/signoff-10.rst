@@ -63,10 +63,12 @@ Clocks failed on a new miss, the port skew at SS, by one port register::
 
     fail port_skew/func/SS/clk: 0.048842 ns (at most 0.04715), tables.g_parity[0].g_layout[0].g_word[0].g_word0.store[12]_reg/CLK at 0.26, mean 0.3088; 1 of 3225 port registers over
 
-The pending rows are now narrowed to the items that failed, each with
-its figure, and the port skew has a row of its own. The run of the
-sign-off command with those rows is the one that recorded
-``runs/signoff.csv``.
+The pending rows were then narrowed to the items that failed, each with
+its figure, and the port skew got a row of its own. The sign-off command
+with those rows, in a run of its own, recorded ``runs/signoff.csv`` and
+ended::
+
+    SIGNOFF OPEN rdm (not signed off): 24 passed; open: size, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =======================  ====================  ====================  ====================
 Check                    signoff-7             signoff-9             signoff-10
@@ -122,15 +124,24 @@ more than in signoff-9, since each scoreboard slot now keeps its block's
 row bases, and the insertion delay rose from 363.4 ps to 383.7 ps. One
 store register of the first table is clocked 48.8 ps before the mean of
 the port registers. The three pins over the clock slew limit at TT are
-``hclk`` sinks of the crossing's event flags, such as
-``cdc.event_seen[3]_reg``. The tree stage's report gives them the
-``hclk`` tree's latest arrival, 204.8 ps against 86.5 ps at its earliest,
-on a tree of three buffer levels over a sink region 89 um tall.
+the ``hclk`` clock pins of the third event flag's synchronizer,
+``cdc.event_toggle_sync.data_stage[3]_reg``, ``data_out[3]_reg`` and
+``cdc.event_seen[3]_reg``. Placement put them at y 123 um, about 100 um
+north of the rest of the ``hclk`` registers, and the tree builder hung
+them on a leaf buffer at y 22 um with four registers beside it, so that
+the leaf net runs 114 um::
+
+    net clknet_4_11_0_hclk: 7 sinks, x 114.8-116.9 y 9.7-123.9, driver clkbuf_4_11_0_hclk BUFx8_ASAP7_75t_SL at (115.02, 22.14)
+
+The same leaf sets the ``hclk`` tree's latest arrival, 204.8 ps in the
+tree stage's report against 86.5 ps at its earliest.
 
 Not checked
 -----------
 
-The ``hclk`` branch that feeds the event flags has not been traced beyond
-the tree stage's report, and no fix of it, of the turbo enable or of the
-single port register has been tried on this layout. The DRC deck ran on
+The synchronizer stands beside the ``turbo_out`` flops that raise the
+third event, whose toggle its first stage samples, so its ``clk`` side
+seems to have drawn it there. That was read from the cells around it,
+and placement was not run again to confirm it. No fix of that leaf, of the turbo enable or of the single
+port register has been tried on this layout. The DRC deck ran on
 154 of the die's 770 windows, as sign-off draws them.
