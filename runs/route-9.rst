@@ -130,4 +130,6 @@ The pin counts are of cell centres, so a cell that straddles two bins
 counts in one. Global placement was not run with the remap change alone
 against a copy of the old RTL in the same build, so the share of the
 thinning that comes from the change, rather than from the 1,786 fewer
-cells, was not measured.
+cells, was not measured. At global route only the overflow, which was
+zero, and the timing were read; no congestion map of the window was
+drawn.
